@@ -66,3 +66,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_core_cycles_per_distribution"
 max = 16.0
+
+# Outline fixed at RTL freeze: 1.5:1, 52% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 31811.0
+max = 31812.0
