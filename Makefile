@@ -50,7 +50,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 
 include tools/tools.mk
 
-.PHONY: all synth rules floorplan place cts route gds picture clocks equivalence bench fourstate signoff-ci early check ci clean FORCE
+.PHONY: all synth rules floorplan place cts route eco gds picture clocks equivalence bench fourstate signoff-ci early check ci clean FORCE
 
 all: place
 
@@ -109,16 +109,16 @@ export PRE_GLOBAL_ROUTE_TCL := $(ROUTE_HOOK)
 
 # Layout stages, each reading the database of the one before
 FLOORPLAN_STAGES := floorplan scan_swap macros pins pdn
-LAYOUT_STAGES    := $(FLOORPLAN_STAGES) place cts shift_hold route final
+LAYOUT_STAGES    := $(FLOORPLAN_STAGES) place cts shift_hold route eco final
 FLOW_HELPERS     := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 helpers-of        = $(filter $(FLOW_HELPERS),$(addprefix flow/,$(shell grep -oh '[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null)))
-stage-libs        = $(if $(filter cts shift_hold route,$(1)),$(SLOW_LIBS) $(FAST_LIBS),$(SLOW_LIBS))
+stage-libs        = $(if $(filter cts shift_hold route eco,$(1)),$(SLOW_LIBS) $(FAST_LIBS),$(SLOW_LIBS))
 
 previous := $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUT_$(stage) := $(previous))$(eval previous := $(LAYOUT_DIR)/$(stage).odb))
 
 define layout-stage
-$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
+$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 $(RULES_DIR)/rules.tcl $(call stage-libs,$(1))
 	@echo "layout: $(1)"
 	@mkdir -p $(LAYOUT_DIR)/reports
@@ -129,6 +129,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout-stage,$(stage))))
 floorplan: $(LAYOUT_DIR)/$(lastword $(FLOORPLAN_STAGES)).odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 
 # Final database, its DEF and the GDS
 FINAL_DEF := $(LAYOUT_DIR)/final.def

@@ -119,7 +119,7 @@ hold_clock_tree $tree_cells 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 hold_clock_tree $tree_cells 0

@@ -46,10 +46,14 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 # Pad the paths that still beat the clock, holding the tree cells where the
-# clock stage put them
+# clock stage put them. The chain hops from one flop's output to the next
+# one's scan input are short and routed much as placement estimates them,
+# so they leave routing at the margin given here, and they are most of the
+# block's worst hold paths at FF. Pad them to 15 ps, so that the block keeps
+# the hold margin that a chip timing it flat will read a few ps lower.
 set tree_cells [clock_tree_cells]
 hold_clock_tree $tree_cells 1
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 hold_clock_tree $tree_cells 0
 global_connect
