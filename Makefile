@@ -143,10 +143,11 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
 
 gds: $(FINAL_GDS)
 
-# Picture of the final layout
+# Pictures of the final layout, cells by unit and signal wires
 picture: $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_DIR)/final.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	python3 scripts/picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --threads 2 \
+		--placed $(LAYOUT_DIR)/placed.png --routed $(LAYOUT_DIR)/routed.png > $(LAYOUT_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Skew and insertion delay of each clock domain on the final database
 clocks: $(LAYOUT_DIR)/final.odb
