@@ -32,7 +32,16 @@ foreach line [split [string trim [read [set list [open [setting SYNTH_FILES]]]]]
     lappend sources [string trim $line]
 }
 close $list
-read_rtl -top [setting SYNTH_TOP] {*}$sources
+
+# Override parameters of the top only when asked, for the other lane counts
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+    puts "parameters: $::env(SYNTH_PARAMETERS)"
+}
+read_rtl -top [setting SYNTH_TOP] {*}$parameters {*}$sources
 link_design
 
 # Read the constraints of the main mode

@@ -52,16 +52,22 @@ python3 tools/equivalence_job.py --folder $(EQUIV_DIR) --top $(DESIGN) --netlist
 cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
 endef
 
-# Build the testbench as sign-off does, then run it once for each run that design.json lists
-define build-bench
+# Build the testbench as sign-off does into folder $(1), with the further options $(2)
+define build-bench-in
 verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	--x-initial unique --x-assign unique -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --top-module $(BENCH_TOP) \
-	-Mdir $(BENCH_DIR)/obj -o bench $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
-	|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+	--x-initial unique --x-assign unique -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --top-module $(BENCH_TOP) $(2) \
+	-Mdir $(1)/obj -o bench $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	|| { tail -40 $(1)/build.log; exit 1; }
 endef
+build-bench = $(call build-bench-in,$(BENCH_DIR),)
 
-define run-bench
-$(BENCH_DIR)/obj/bench +verilator+seed+1 $(1) +period_ns=$(BENCH_PERIOD_NS)
+# Build it with LANES = $(1) into folder $(2). BENCH_SETS_LANES lets the bench
+# hand its LANES to the block, which the sign-off build never does.
+build-bench-lanes = $(call build-bench-in,$(2),-GLANES=$(1) +define+BENCH_SETS_LANES)
+
+# Run the testbench of folder $(1) once, with the plusargs $(2)
+define run-bench-in
+$(1)/obj/bench +verilator+seed+1 $(2) +period_ns=$(BENCH_PERIOD_NS)
 endef
 
 # Router settings that only the layout tool has: pins the clock trunks to their layers
@@ -76,3 +82,16 @@ endef
 define run-scan-shift
 THREADS=$(THREADS) tools/scan_shift.sh $(1) $(2)
 endef
+
+# Synthesize with LANES = $(1), into the SYNTH_DIR and SYNTH_NETLIST of the calling rule
+define run-synthesis-lanes
+SYNTH_PARAMETERS='LANES=$(1)' $(run-synthesis)
+endef
+
+# Write the cell and register counts of synthesis folder $(1)
+define count-synthesis
+awk '$$1 == "cells" || $$1 == "registers"' $(1)/reports/results.txt > $(1)/cells.txt
+endef
+
+# Timing settings of the layout tool for the hand-off models
+MODEL_HOOK := tools/model_hook.tcl
