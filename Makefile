@@ -143,6 +143,27 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
 
 gds: $(FINAL_GDS)
 
+# Worst setup paths at the slow corner and hold paths at the fast corner of each mode, on the
+# routed layout as it stands and the parasitics that the last whole sign-off extracted
+.PHONY: worst-paths
+
+PATHS_DIR      ?= $(BUILD)/paths
+PARASITICS_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+PATHS_RUNS     := func_setup_SS func_hold_FF shift_setup_SS shift_hold_FF
+paths-word      = $(word $(1),$(subst _, ,$*))
+
+worst-paths: $(PATHS_RUNS:%=$(PATHS_DIR)/%.txt)
+
+$(PATHS_DIR)/%.txt: scripts/worst_paths.tcl $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	@mkdir -p $(@D)
+	@echo "paths: $(call paths-word,1) mode, $(call paths-word,2) at $(call paths-word,3)"
+	PATHS_SDC=constraints/$(call paths-word,1).sdc PATHS_CHECK=$(call paths-word,2) \
+	PATHS_LIBS='$(if $(filter SS,$(call paths-word,3)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)' \
+	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(PARASITICS_DIR)/$(call paths-word,3).spef \
+	PATHS_SUMMARY=$@ PATHS_REPORT=$(PATHS_DIR)/$*.rpt \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/worst_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 \
+		|| { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
+
 # Pictures of the final layout, cells by unit and signal wires
 picture: $(FINAL_DEF)
 	python3 scripts/picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --threads 2 \
@@ -182,16 +203,22 @@ $(BENCH_DIR)/obj/bench: $(STAMPS)/bench.sha256
 	@mkdir -p $(BENCH_DIR)
 	$(build-bench)
 
+# Run every bench run of design.json from folder $(1), naming each after $(2)
+define bench-runs
+@failed=0; for run in $(BENCH_RUNS); do \
+	args=$${run//,/ }; log=$(1)/$${run//[^a-z0-9_=]/_}.log; \
+	$(call run-bench-in,$(1),$$args) > $$log 2>&1 || true; \
+	if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+		echo "$(2): $$args passed"; \
+	else \
+		echo "$(2): $$args FAILED, see $$log"; failed=1; \
+	fi; \
+	grep -h '^FIGURE' $$log | sed 's/^/$(2): /' || true; \
+done; exit $$failed
+endef
+
 bench: $(BENCH_DIR)/obj/bench
-	@failed=0; for run in $(BENCH_RUNS); do \
-		args=$${run//,/ }; log=$(BENCH_DIR)/$${run//[^a-z0-9_=]/_}.log; \
-		$(call run-bench,$$args) > $$log 2>&1 || true; \
-		if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-			echo "bench: $$args passed"; \
-		else \
-			echo "bench: $$args FAILED, see $$log"; failed=1; \
-		fi; \
-	done; exit $$failed
+	$(call bench-runs,$(BENCH_DIR),bench)
 
 # Four-state run: no control output may be unknown after reset
 fourstate:
@@ -231,16 +258,16 @@ vt: $(FINAL_DEF)
 # Run every own check on the layout as built, without rebuilding it, and name those that fail
 checks:
 	@failed=""; \
-	for check in rules-count clocks fourstate scan-shift vt check; do \
+	for check in rules-count clocks fourstate scan-shift vt check abstract check-models; do \
 		echo "checks: make $$check"; \
 		$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.odb -o $(LAYOUT_DIR)/place.odb $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "CHECKS PASS: rules-count clocks fourstate scan-shift vt check"
+	echo "CHECKS PASS: rules-count clocks fourstate scan-shift vt check abstract check-models"
 
 # Run the whole sign-off once the layout is built, and keep its exit status for the signoff target.
 # Whole runs take most of the machine's memory, so they queue on a lock that every build folder shares.
-whole-signoff: gds
+whole-signoff: gds views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(DESIGN)"
 	flock build/.signoff.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
@@ -256,3 +283,4 @@ signoff: whole-signoff checks
 
 # Hand-off views
 include views.mk
+include lanes.mk

@@ -3,11 +3,22 @@
 set_thread_count $env(NUM_CORES)
 set views $env(VIEWS_DIR)
 set design $env(DESIGN_NAME)
-set corner $env(VIEWS_CORNER)
+set step $env(VIEWS_STEP)
 file mkdir $views
 
+# Put a title of the project's own over the header line that the writer leaves
+proc retitle {file comment} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub {^(#|/\*)[^\n]*generated-by:[^\n]*\n} $text "" text
+    set channel [open $file w]
+    puts -nonewline $channel "$comment\n$text"
+    close $channel
+}
+
 # Netlist and abstract, from the database alone
-if {$corner eq ""} {
+if {$step eq "physical"} {
     read_db $env(INPUT_DB)
 
     # Leave out masters without a signal pin: fill, taps and decaps
@@ -117,6 +128,18 @@ if {$corner eq ""} {
         file delete $lef
         exit 1
     }
+    retitle $lef "# Abstract of $design, written by make views (flow/views.tcl)"
+    exit
+}
+
+# Parasitics of one corner, with the kit's rules, which hold one model for every corner
+set corner $env(VIEWS_CORNER)
+set spef $views/${design}_$corner.spef
+if {$step eq "parasitics"} {
+    read_db $env(INPUT_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
     exit
 }
 
@@ -127,19 +150,21 @@ foreach lib [concat $env($corner_libs) $env(ADDITIONAL_LIBS)] {
     read_liberty $lib
 }
 read_db $env(INPUT_DB)
-
-# Extract with the kit's rules, which hold one model for every corner
-set spef $views/${design}_$corner.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
 read_spef $spef
 
 # Read the constraints without the inputs' driving cell, which every arc of the model would otherwise carry
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Take the layout tool's own timing settings for the model from the tool folder
+if {$env(VIEWS_MODEL_HOOK) ne ""} {
+    source $env(VIEWS_MODEL_HOOK)
+}
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+set mode $env(VIEWS_MODE)
+set model $views/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $model
+retitle $model "/* Timing model of $design in $mode mode at $corner, written by make views (flow/views.tcl) */"
