@@ -35,6 +35,11 @@ A beat is transferred on a rising edge of its clock when valid and ready
 are both high. ``in_ready`` may fall while ``in_valid`` is high; the
 resampler then holds the beat. ``in_ready`` is low while the core reset
 is active, and ``out_tvalid`` is low while the fabric reset is active.
+Neither port offers a transfer until the logic behind it has left reset,
+which takes three edges of the port's clock after the reset rises (two in
+the synchronizer and one in the functional reset register, as the
+specification's Resets section describes). Both therefore stay low on
+those three edges too.
 
 Ingress packets
 ---------------

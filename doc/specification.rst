@@ -323,9 +323,46 @@ synchronizers.
 Two slots per lane sustain the full rate while ``out_tready`` stays
 high: a slot is written for about 68 cycles and is free again about 54
 core cycles after its commit, well inside the 128 cycles before the lane
-needs it again. Two lanes fill 69% of the egress bandwidth. At
-``LANES = 3`` egress limits throughput to about one distribution per 11
-core cycles.
+needs it again.
+
+Throughput
+~~~~~~~~~~
+
+Each lane finishes one frame, which holds two distributions, in every 64
+enabled cycles. While ``out_tready`` stays high and the cells hold enough
+frames for ingress to keep up (see the budgets), the block therefore
+delivers one distribution every ``32 / LANES`` core cycles, up to the
+limit of egress. Egress sends the 16 beats of a frame at one beat per
+``fab_clk`` cycle, which is one distribution per 10 ns, or 11.0 core
+cycles at the nominal clocks. Three lanes would need one every 10.7
+cycles, so at ``LANES = 3`` egress sets the rate and every lane stalls
+for about two cycles per frame.
+
+=========  ======  =========  ======  ===========================  ========
+``LANES``  cells   registers  macros  one distribution every       measured
+=========  ======  =========  ======  ===========================  ========
+1          27,633  5,413      10      32 core cycles               32.00
+2          51,336  9,730      18      16 core cycles               16.00
+3          76,373  14,263     26      11.0 core cycles, by egress  11.00
+=========  ======  =========  ======  ===========================  ========
+
+The measured figure is the ``FIGURE core_cycles_per_distribution`` line
+of the ``workload`` run of the testbench, in core cycles per
+distribution, taken as the slower of its two phases. You get it at two
+lanes from ``make bench``, and at one and three lanes from
+``make bench-lanes1`` and ``make bench-lanes3``, which build the
+testbench and the block at that size and run all twelve runs of the
+testbench. The cell counts come from synthesis at each size
+(``make synth``, ``make synth-lanes1`` and ``make synth-lanes3``) and
+include the macros. Only the two-lane block has a layout. The other
+sizes are synthesized only, so their placed timing, power and die area
+are not known.
+
+When two lanes ask for the last free slot in the same cycle, the
+lower-numbered lane gets it. At ``LANES = 3``, while egress is the
+limit, lane 2 can therefore be held back behind lanes 0 and 1. The
+total rate in the table is unchanged, and the ``workload`` run measures
+only that total.
 
 Resets
 ------
@@ -361,9 +398,10 @@ reset                 effect
                       synchronizer, the write side's pointers and headers.
                       Committed frames, the frame being written and a
                       packet already in the output registers are dropped,
-                      at most five frames in all, and each from the front
-                      of its lane's order. Lanes stall at their next slot request until
-                      the write side leaves reset.
+                      at most one frame more than there are slots (five
+                      at one or two lanes, nine at three), each from the
+                      front of its lane's order. Lanes stall at their
+                      next slot request until the write side leaves reset.
 both                  Clears everything. Memory contents are not reset.
 ====================  =================================================================
 
@@ -386,9 +424,10 @@ egress slot reuse          about 54 core cycles from commit to a free
                            slot, against 128 before the lane needs it
 egress load at two lanes   32 beats per 64 core cycles (58 ns) is 69%
                            of 128 bits at 800 MHz
-ingress load at two lanes  one 513-beat cell per lane per cell time,
-                           so 17 or more frames per 1,024-sample cell
-                           keep both lanes busy
+ingress load               one 513-beat cell per lane per cell time,
+                           so a 1,024-sample cell keeps every lane
+                           busy with at least 9, 17 or 25 frames at
+                           one, two or three lanes
 =========================  ===========================================
 
 Test

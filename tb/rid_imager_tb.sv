@@ -2,12 +2,12 @@
 
 `timescale 1ns/1ps
 
-module rid_imager_tb;
+module rid_imager_tb #(
+    parameter int LANES = 2
+);
 
     import rid_bench_pkg::*;
 
-    // The block is built with its default of two lanes, so cell c belongs to lane c mod 2.
-    localparam int LANES = 2;
     localparam int FAB_PERIOD_PS = 1250;
     localparam int RESYNC_LIMIT = 6;
 
@@ -30,7 +30,16 @@ module rid_imager_tb;
     logic [7:0]   scan_in;
     logic [7:0]   scan_out;
 
+    // Cell c belongs to lane c mod LANES
+    // Sign-off also runs the bench on netlists, which keep no parameters, so the block
+    // takes the bench's LANES only in a build that defines BENCH_SETS_LANES.
+`ifdef BENCH_SETS_LANES
+    rid_imager #(
+        .LANES(LANES)
+    ) dut (
+`else
     rid_imager dut (
+`endif
         .core_clk   (core_clk),
         .fab_clk    (fab_clk),
         .core_rst_n (core_rst_n),
@@ -120,8 +129,8 @@ module rid_imager_tb;
 
     // Reference model and expected packets
     rid_model_pkg::rid_model model;
-    packet_t  expected_packets[LANES][$];
-    packet_t  legacy_packets[LANES][$];
+    packet_t  expected_packets[][$];
+    packet_t  legacy_packets[][$];
     bit       legacy_active;
     int       legacy_delivered;
     bit       resync[LANES];
@@ -204,16 +213,21 @@ module rid_imager_tb;
     endfunction
 
     // Ready driver
-    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_PATTERN} ready_mode_t;
     ready_mode_t ready_mode;
     int          ready_percent;
+    int          ready_high_cycles;
+    int          ready_low_cycles;
+    int          ready_phase;
 
     always @(negedge fab_clk) begin
         case (ready_mode)
-            READY_HIGH:   out_tready = 1'b1;
-            READY_LOW:    out_tready = 1'b0;
-            READY_RANDOM: out_tready = random_percent(ready_percent);
-            default:      out_tready = 1'b1;
+            READY_HIGH:    out_tready = 1'b1;
+            READY_LOW:     out_tready = 1'b0;
+            READY_RANDOM:  out_tready = random_percent(ready_percent);
+            READY_PATTERN: out_tready = (fab_cycle + longint'(ready_phase)) % longint'(ready_high_cycles + ready_low_cycles)
+                                        < longint'(ready_high_cycles);
+            default:       out_tready = 1'b1;
         endcase
     end
 
@@ -233,6 +247,43 @@ module rid_imager_tb;
     always @(posedge fab_clk) begin
         if (fab_rst_n !== 1'b1 && out_tvalid === 1'b1 && out_tready === 1'b1) begin
             fail("egress beat transferred while fab_rst_n is low");
+        end
+    end
+
+    // Check the ports on the first edges after each reset ends
+    // The logic behind a port stays in reset through the third edge of its clock after the
+    // reset rises, two synchronizer edges and the functional reset register, so the port
+    // must offer no transfer on those edges.
+    int core_release_edges = 8;
+    int fab_release_edges = 8;
+    int core_releases_checked = 0;
+    int fab_releases_checked = 0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n !== 1'b1) begin
+            core_release_edges = 0;
+        end else if (core_release_edges < 8) begin
+            core_release_edges++;
+            if (core_release_edges <= 3 && in_ready !== 1'b0) begin
+                fail($sformatf("in_ready is %b on core_clk edge %0d after core_rst_n rises", in_ready, core_release_edges));
+            end
+            if (core_release_edges == 3) begin
+                core_releases_checked++;
+            end
+        end
+    end
+
+    always @(posedge fab_clk) begin
+        if (fab_rst_n !== 1'b1) begin
+            fab_release_edges = 0;
+        end else if (fab_release_edges < 8) begin
+            fab_release_edges++;
+            if (fab_release_edges <= 3 && out_tvalid !== 1'b0) begin
+                fail($sformatf("out_tvalid is %b on fab_clk edge %0d after fab_rst_n rises", out_tvalid, fab_release_edges));
+            end
+            if (fab_release_edges == 3) begin
+                fab_releases_checked++;
+            end
         end
     end
 
@@ -269,12 +320,44 @@ module rid_imager_tb;
     // Window loop check
     // With both exponents 0 the bins are the exact FFT values, so the bench scores the frame
     // itself and predicts the window and scale shift of frame f + 4 from its own table copy.
-    logic [27:0] table_copy[64];
+    // A cell keeps the table that stood when it was accepted, since a later table packet waits
+    // for it to finish.
+    typedef logic [63:0][27:0] window_table_t;
+
+    window_table_t table_copy;
+    window_table_t lane_tables[][$];
+    window_table_t lane_table[LANES];
+    int          cells_queued;
     bit          window_rule_active;
     int          window_rule_checks;
     int          window_rule_scores;
     int          lane_cell[LANES];
     int          lane_scores[LANES][512];
+
+    localparam int SLOTS = LANES > 2 ? 8 : 4;
+
+    // Cell c belongs to lane c mod LANES, but the cell field of out_tuser has
+    // three bits, so at three lanes the lane is found from the expected heads.
+    function automatic int packet_lane(packet_t got);
+        if (8 % LANES == 0) begin
+            return user_cell(got.user) % LANES;
+        end
+        for (int l = 0; l < LANES; l++) begin
+            if (legacy_active && legacy_packets[l].size() > 0 && legacy_packets[l][0] === got) return l;
+        end
+        for (int l = 0; l < LANES; l++) begin
+            if (expected_packets[l].size() > 0 && expected_packets[l][0] === got) return l;
+        end
+        for (int l = 0; l < LANES; l++) begin
+            if (expected_packets[l].size() > 0 && user_cell(expected_packets[l][0].user) == user_cell(got.user)) return l;
+        end
+        for (int l = 0; l < LANES; l++) begin
+            for (int i = 0; i < expected_packets[l].size() && i <= RESYNC_LIMIT; i++) begin
+                if (resync[l] && expected_packets[l][i] === got) return l;
+            end
+        end
+        return user_cell(got.user) % LANES;
+    endfunction
 
     function automatic void check_window_rule(packet_t packet);
         int lane;
@@ -285,7 +368,7 @@ module rid_imager_tb;
         bit shift_known;
         logic [27:0] entry;
 
-        lane = user_cell(packet.user) % LANES;
+        lane = packet_lane(packet);
         frame = user_frame(packet.user);
         track = user_track(packet.user);
         if (user_cell(packet.user) != lane_cell[lane]) begin
@@ -293,12 +376,17 @@ module rid_imager_tb;
             for (int f = 0; f < 512; f++) begin
                 lane_scores[lane][f] = -1;
             end
+            if (lane_tables[lane].size() == 0) begin
+                fail($sformatf("lane %0d starts cell %0d, for which the bench holds no table", lane, lane_cell[lane]));
+            end else begin
+                lane_table[lane] = lane_tables[lane].pop_front();
+            end
         end
 
         shift = 0;
         shift_known = frame < 4;
         if (frame >= 4 && lane_scores[lane][frame - 4] >= 0) begin
-            entry = table_copy[lane_scores[lane][frame - 4]];
+            entry = lane_table[lane][lane_scores[lane][frame - 4]];
             code = int'(entry[2 * track +: 2]);
             shift = int'(entry[27:24]);
             shift_known = 1'b1;
@@ -363,8 +451,9 @@ module rid_imager_tb;
     function automatic void check_packet(packet_t got);
         int lane;
         int found;
+        int dropped_total;
 
-        lane = user_cell(got.user) % LANES;
+        lane = packet_lane(got);
         packets_received++;
         packet_times.push_back($realtime);
 
@@ -416,9 +505,11 @@ module rid_imager_tb;
             resync_dropped[lane] += found;
             resync[lane] = 1'b0;
             // A packet cut off in the output pipeline may already have freed its slot for one more frame
-            if (resync_dropped[0] + resync_dropped[1] > 4 + int'(partial_dropped)) begin
-                fail($sformatf("fab reset dropped %0d and %0d frames on lanes 0 and 1, more than the slots and output hold",
-                               resync_dropped[0], resync_dropped[1]));
+            dropped_total = 0;
+            for (int l = 0; l < LANES; l++) dropped_total += resync_dropped[l];
+            if (dropped_total > SLOTS + int'(partial_dropped)) begin
+                fail($sformatf("fab reset dropped %0d frames over all lanes, more than the %0d slots and output hold",
+                               dropped_total, SLOTS));
             end
             $display("note: lane %0d resumes after fab reset, %0d frames dropped", lane, found);
         end
@@ -530,6 +621,12 @@ module rid_imager_tb;
         int beats;
         logic [63:0] data;
         beats = (geometry_samples + 1) / 2 - short_beats;
+        if (track < 12 && short_beats == 0) begin
+            if (window_rule_active) begin
+                lane_tables[cells_queued % LANES].push_back(table_copy);
+            end
+            cells_queued++;
+        end
         queue_beat(cell_header(track, window), beats <= 0 && extra_beats == 0);
         for (int b = 0; b < beats; b++) begin
             data = sample_beat(b);
@@ -629,9 +726,8 @@ module rid_imager_tb;
             @(posedge core_clk);
             cycles++;
             if (cycles > limit_cycles) begin
-                fail($sformatf("%s: not drained after %0d core cycles: %0d beats unsent, %0d and %0d packets expected on lanes 0 and 1",
-                               stage, limit_cycles, send_queue.size() + int'(offer_valid),
-                               expected_packets[0].size(), expected_packets[1].size()));
+                fail($sformatf("%s: not drained after %0d core cycles: %0d beats unsent, %0d packets expected",
+                               stage, limit_cycles, send_queue.size() + int'(offer_valid), expected_total()));
                 return;
             end
         end
@@ -671,6 +767,7 @@ module rid_imager_tb;
         legacy_delivered = 0;
         model.reset();
         geometry_samples = 1024;
+        cells_queued = 0;
         $display("core reset asserted at core cycle %0d", core_cycle);
     endtask
 
@@ -698,6 +795,25 @@ module rid_imager_tb;
         #(real'(random_range(FAB_PERIOD_PS / 8, FAB_PERIOD_PS * 7 / 8)) / 1000.0);
         fab_rst_n = 1'b1;
         $display("fab reset released at fab cycle %0d", fab_cycle);
+    endtask
+
+    // Pulse a reset for exactly eight cycles of the slower clock, the shortest that both clocks allow
+    function automatic real shortest_reset_ns();
+        return real'(8 * (core_period_ps > FAB_PERIOD_PS ? core_period_ps : FAB_PERIOD_PS)) / 1000.0;
+    endfunction
+
+    task automatic pulse_core_reset();
+        assert_core_reset();
+        #(shortest_reset_ns());
+        core_rst_n = 1'b1;
+        $display("core reset released at core cycle %0d, %0.3f ns after it was asserted", core_cycle, shortest_reset_ns());
+    endtask
+
+    task automatic pulse_fab_reset();
+        assert_fab_reset();
+        #(shortest_reset_ns());
+        fab_rst_n = 1'b1;
+        $display("fab reset released at fab cycle %0d, %0.3f ns after it was asserted", fab_cycle, shortest_reset_ns());
     endtask
 
     // Hold each reset for more than eight cycles of both clocks
@@ -814,6 +930,25 @@ module rid_imager_tb;
         ready_mode = READY_RANDOM;
         ready_percent = 60;
         wait_drained("backpressure", 40000);
+
+        // Stall egress in fixed patterns of each short length and phase, so that the lanes wait
+        // for slots at every point of their output schedule. An odd multiple of four as the step
+        // makes bit 3 of n1 alternate from frame to frame.
+        ready_mode = READY_PATTERN;
+        gap_percent = 0;
+        for (int pattern = 0; pattern < 16; pattern++) begin
+            ready_high_cycles = 1 + pattern % 4;
+            ready_low_cycles = 1 + 2 * (pattern / 4);
+            ready_phase = random_range(0, 15);
+            $display("backpressure: out_tready pattern of %0d high and %0d low", ready_high_cycles, ready_low_cycles);
+            queue_geometry(0, random_range(4, 8), 4 * (2 * random_range(0, 3) + 1), random_range(0, 1023),
+                           random_range(32, 160));
+            for (int c = 0; c < 2; c++) begin
+                make_samples(SAMPLES_MIXED, random_range(500, 30000));
+                queue_cell(random_range(0, 11), random_range(0, 3));
+            end
+            wait_drained("backpressure pattern", 20000);
+        end
     endtask
 
     task automatic run_windows();
@@ -844,6 +979,28 @@ module rid_imager_tb;
             queue_cell(random_range(0, 11), random_range(0, 3));
         end
         wait_drained("windows adaptive", 30000);
+
+        // Use table entries as early as the table allows: cells that adapt from frame 4 follow
+        // each table packet at once, and the next table packet waits for them to finish
+        $display("windows: table packets between adaptive cells");
+        for (int load = 0; load < 4; load++) begin
+            random_table(entries, 2);
+            if (load % 2 == 1) begin
+                while (entries.size() > 16) begin
+                    void'(entries.pop_back());
+                end
+                queue_table(random_range(0, 63), entries);
+            end else begin
+                queue_table(0, entries);
+            end
+            queue_geometry(1, 6, random_range(1, 9), random_range(0, 100), random_range(24, 96));
+            for (int c = 0; c < 2; c++) begin
+                amplitude = random_range(800, 2400);
+                make_samples(SAMPLES_MIXED, amplitude);
+                queue_cell(random_range(0, 11), random_range(0, 3));
+            end
+        end
+        wait_drained("windows table loads", 30000);
         $display("windows: %0d frames scored by the bench, %0d window choices checked", window_rule_scores,
                  window_rule_checks);
         if (window_rule_checks < 20) begin
@@ -877,6 +1034,7 @@ module rid_imager_tb;
         random_table(entries, 3);
         queue_table(0, entries);
         queue_geometry(1, 10, random_range(1, 60), random_range(0, 1023), 128);
+        window_rule_active = 1'b1;
         for (int c = 0; c < 2; c++) begin
             make_samples(SAMPLES_MIXED, 6000);
             queue_cell(random_range(0, 11), random_range(0, 3));
@@ -893,6 +1051,8 @@ module rid_imager_tb;
             queue_cell(random_range(0, 11), random_range(0, 3));
         end
         wait_drained("config table", 30000);
+        window_rule_active = 1'b0;
+        $display("config: %0d window choices checked across the table patch", window_rule_checks);
 
         // Discard unknown packets
         queue_geometry(0, 2, random_range(0, 1023), random_range(0, 1023), 64);
@@ -1036,6 +1196,7 @@ module rid_imager_tb;
 
     task automatic run_core_reset();
         logic [27:0] entries[$];
+        int offset;
 
         $display("core_reset: core reset with lanes stalled and committed frames waiting");
         gap_percent = random_range(0, 20);
@@ -1060,8 +1221,9 @@ module rid_imager_tb;
         ready_mode = READY_RANDOM;
         ready_percent = 70;
         wait_drained("core_reset stalled", 20000);
-        if (legacy_active || legacy_delivered != 4) begin
-            fail($sformatf("core_reset: %0d committed frames delivered after the reset, 4 expected", legacy_delivered));
+        if (legacy_active || legacy_delivered != SLOTS) begin
+            fail($sformatf("core_reset: %0d committed frames delivered after the reset, %0d expected", legacy_delivered,
+                           SLOTS));
         end
 
         // Reset during an ingress transfer with frames flowing; the table survives the reset
@@ -1106,6 +1268,30 @@ module rid_imager_tb;
                 queue_cell(random_range(0, 11), random_range(0, 3));
             end
             wait_drained("core_reset random point", 20000);
+        end
+
+        // Reset the core with the lanes waiting for egress slots, at each offset of a frame period
+        // after egress starts to free them, with the shortest pulse. The first cells after the
+        // reset take each initial window code on both lanes.
+        for (int round = 0; round < 8; round++) begin
+            ready_mode = READY_LOW;
+            queue_geometry(0, 6, 4 * (2 * random_range(0, 3) + 1), random_range(0, 1023), 64);
+            for (int c = 0; c < 2; c++) begin
+                make_samples(SAMPLES_MIXED, 20000);
+                queue_cell(random_range(0, 11), random_range(0, 3));
+            end
+            wait_core_cycles(800);
+            ready_mode = READY_HIGH;
+            offset = 12 * round + random_range(0, 11);
+            $display("core_reset: shortest core reset %0d cycles after egress resumes, round %0d", offset, round);
+            wait_core_cycles(offset);
+            pulse_core_reset();
+            queue_geometry(0, 1 + round % 5, random_range(1, 50), random_range(0, 1023), random_range(16, 160));
+            for (int c = 0; c < 2; c++) begin
+                make_samples(SAMPLES_MIXED, 20000);
+                queue_cell(random_range(0, 11), (round + 3 * c) % 4);
+            end
+            wait_drained("core_reset in the slot wait", 20000);
         end
 
         // Check that the reset restores the default geometry, 1024 samples and 512 frames without adapt
@@ -1196,6 +1382,26 @@ module rid_imager_tb;
                 queue_cell(random_range(0, 11), random_range(0, 3));
             end
             wait_drained("fab_reset random point", 20000);
+        end
+
+        // Reset egress with the shortest pulse while frames are committed and lanes stalled, with
+        // out_tready high, so that a frame would leave as soon as the port allowed it
+        for (int round = 0; round < 4; round++) begin
+            $display("fab_reset: shortest fab reset with frames committed, round %0d", round);
+            ready_mode = READY_LOW;
+            queue_geometry(0, random_range(3, 6), random_range(0, 1023), random_range(0, 1023), random_range(16, 160));
+            for (int c = 0; c < 4; c++) begin
+                make_samples(SAMPLES_MIXED, 20000);
+                queue_cell(random_range(0, 11), random_range(0, 3));
+            end
+            wait_core_cycles(random_range(300, 900));
+            ready_mode = READY_HIGH;
+            pulse_fab_reset();
+            for (int c = 0; c < 2; c++) begin
+                make_samples(SAMPLES_MIXED, 20000);
+                queue_cell(random_range(0, 11), random_range(0, 3));
+            end
+            wait_drained("fab_reset shortest pulse", 20000);
         end
     endtask
 
@@ -1312,6 +1518,9 @@ module rid_imager_tb;
         beats_accepted = 0;
         ready_mode = READY_HIGH;
         ready_percent = 100;
+        ready_high_cycles = 1;
+        ready_low_cycles = 1;
+        ready_phase = 0;
         receive_beats = 0;
         partial_dropped = 1'b0;
         packets_received = 0;
@@ -1322,6 +1531,7 @@ module rid_imager_tb;
         window_rule_scores = 0;
         allow_leftover = 1'b0;
         geometry_samples = 1024;
+        cells_queued = 0;
         for (int lane = 0; lane < LANES; lane++) begin
             resync[lane] = 1'b0;
             resync_dropped[lane] = 0;
@@ -1344,6 +1554,9 @@ module rid_imager_tb;
         core_period_ps = int'(core_period * 1000.0);
         random_seed(seed);
         watchdog_us = test_name == "random" ? 150 : 80;
+        expected_packets = new[LANES];
+        legacy_packets = new[LANES];
+        lane_tables = new[LANES];
         model = new(LANES);
         $display("test %s, seed %0d, core_clk %0d ps, fab_clk %0d ps", test_name, seed, core_period_ps,
                  FAB_PERIOD_PS);
@@ -1370,6 +1583,7 @@ module rid_imager_tb;
         if (stream_violations > 0) begin
             fail($sformatf("%0d AXI4-Stream protocol violations", stream_violations));
         end
+        $display("%0d core and %0d fab reset releases checked", core_releases_checked, fab_releases_checked);
         $display("%0d beats accepted, %0d packets received, %0d errors", beats_accepted, packets_received,
                  error_count);
         if (error_count == 0) begin
