@@ -240,7 +240,8 @@ check: $(PLACED_DEF)
 ci: synth place equivalence signoff-ci early check
 
 clean:
-	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib
+	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib \
+		$(BUILD)/views $(BUILD)/paths $(BUILD)/bench_lanes* $(BUILD)/synth_lanes*
 
 # Project's own checks on the final layout
 .PHONY: rules-count scan-shift vt checks signoff whole-signoff
@@ -267,7 +268,8 @@ checks:
 
 # Run the whole sign-off once the layout is built, and keep its exit status for the signoff target.
 # Whole runs take most of the machine's memory, so they queue on a lock that every build folder shares.
-whole-signoff: gds views
+whole-signoff: gds
+	$(MAKE) --no-print-directory -j 4 views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(DESIGN)"
 	flock build/.signoff.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \

@@ -4,10 +4,10 @@ VIEWS_DIR    := $(BUILD)/views
 VIEW_CORNERS := SS FF
 VIEW_MODES   := func shift
 VIEW_MODELS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-VIEW_SPEFS   := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
+VIEW_SPEFS   := $(VIEWS_DIR)/$(DESIGN).spef
 
-# Hand-off constraints that scripts/handoff_sdc.tcl writes into the views folder
-VIEW_SDCS    :=
+# Hand-off constraints of each mode and corner, which scripts/handoff_sdc.tcl writes into the views folder
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 
 VIEWS        := $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
 
@@ -24,24 +24,38 @@ $(VIEWS_DIR)/%.v $(VIEWS_DIR)/%.lef: $(LAYOUT_DIR)/final.odb flow/views.tcl $(RU
 	@mkdir -p $(VIEWS_DIR)/logs
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=physical $(call run-layout,$(VIEWS_DIR)/logs,physical,flow/views.tcl)
 
-# Parasitics, one corner a session
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	@echo "views: parasitics at $*"
+# Parasitics of the final layout, with the kit's rules, which hold one model for every corner
+$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF) scripts/extract_rc.tcl flow/via_resistance.tcl
+	@echo "views: parasitics"
 	@mkdir -p $(VIEWS_DIR)/logs
-	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=parasitics VIEWS_CORNER=$* \
-		$(call run-layout,$(VIEWS_DIR)/logs,parasitics_$*,flow/views.tcl)
+	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@ \
+		openroad -no_init -no_splash -exit -threads 1 -log $(VIEWS_DIR)/logs/parasitics.log scripts/extract_rc.tcl
 
 # Timing model of one mode at one corner, each in a session of its own
 define view-model
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEWS_DIR)/$(DESIGN)_$(2).spef \
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_SPEFS) \
 		$(VIEWS_DIR)/model/$(1).sdc $(VIEWS_DIR)/model/common.sdc $(call corner-libs,$(2)) $(MACRO_LIBS) $(MODEL_HOOK)
 	@echo "views: timing model of $(1) mode at $(2)"
 	@mkdir -p $(VIEWS_DIR)/logs
-	INPUT_DB=$$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
+	INPUT_DB=$$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEW_SPEFS) \
 		SDC_FILE=$(VIEWS_DIR)/model/$(1).sdc VIEWS_MODEL_HOOK=$(MODEL_HOOK) \
 		$$(call run-layout,$(VIEWS_DIR)/logs,model_$(1)_$(2),flow/views.tcl)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view-model,$(mode),$(corner)))))
+
+# Constraints of one mode at one corner, each in a session of its own. Their port budgets name the
+# register whose clock arrival is nearest the mean, which the parasitics decide.
+HANDOFF_SPEF ?= $(VIEW_SPEFS)
+
+define view-sdc
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF) constraints/$(1).sdc constraints/common.sdc \
+		scripts/handoff_sdc.tcl $(call corner-libs,$(2)) $(MACRO_LIBS)
+	@echo "views: constraints of $(1) mode at $(2)"
+	@mkdir -p $(VIEWS_DIR)/logs
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_DIR=$(VIEWS_DIR) \
+		openroad -no_init -no_splash -exit -threads 1 -log $(VIEWS_DIR)/logs/sdc_$(1)_$(2).log scripts/handoff_sdc.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view-sdc,$(mode),$(corner)))))
 
 # Constraints for the timing models, without the inputs' driving cell
 $(VIEWS_DIR)/model/%.sdc: constraints/%.sdc
@@ -59,8 +73,8 @@ views-sums: $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEFS) $(FINAL_GDS)
 	@for file in $^; do echo "$$(stat -c %s $$file) bytes  $$(sha256sum $$file | cut -d' ' -f1)  $$file"; done
 
 # Compare each timing model with the block's own timing at its ports, by default with the
-# parasitics that the models were written from (% stands for the corner)
-MODEL_CHECK_SPEF ?= $(VIEWS_DIR)/$(DESIGN)_%.spef
+# parasitics that the models were written from (% stands for the corner, where a file is given for each)
+MODEL_CHECK_SPEF ?= $(VIEW_SPEFS)
 MODEL_CHECK_DIR  := $(VIEWS_DIR)/compare
 MODEL_CHECKS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
@@ -120,3 +134,29 @@ abstract-fault: $(VIEWS_DIR)/$(DESIGN).lef $(RULES_DIR)/rules.tcl
 		&& grep -q '^abstract: usable track .* is open' $(CHECK_DIR)/abstract_band_moved.log \
 		|| { echo "ABSTRACT FAULT MISSED: the check failed, but not on the moved band"; exit 1; }; \
 	echo "ABSTRACT FAULT CAUGHT: one M7 band moved"
+
+# Compare every port's slack under the hand-off constraints with sign-off's, within 1 ps
+PORT_SLACK_DIR := $(VIEWS_DIR)/port_slack
+
+compare-sdc = HANDOFF_DIR=$(VIEWS_DIR) HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) COMPARE_DIR=$(1) \
+	openroad -no_init -no_splash -exit scripts/compare_port_slack.tcl 2>&1 | tee $(1).log
+
+.PHONY: check-sdc check-sdc-fault
+
+check-sdc: $(VIEW_SDCS) $(FINAL_DEF) $(HANDOFF_SPEF) $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
+		scripts/compare_port_slack.tcl
+	@mkdir -p $(PORT_SLACK_DIR)
+	$(call compare-sdc,$(PORT_SLACK_DIR)/all)
+
+# The comparison must refuse the functional constraints at SS with the out_tready budget moved 1.5 ps
+check-sdc-fault: $(VIEWS_DIR)/$(DESIGN)_func_SS.sdc $(FINAL_DEF) $(HANDOFF_SPEF) $(SDC_FILES) $(SLOW_LIBS) $(MACRO_LIBS) \
+		scripts/compare_port_slack.tcl tests/cases/handoff_sdc_delay_changed.py
+	@mkdir -p $(PORT_SLACK_DIR)
+	python3 tests/cases/handoff_sdc_delay_changed.py $< $(PORT_SLACK_DIR)/delay_changed.sdc
+	@if (COMPARE_MODES=func COMPARE_CORNERS=SS HANDOFF_SDC=$(PORT_SLACK_DIR)/delay_changed.sdc \
+		$(call compare-sdc,$(PORT_SLACK_DIR)/delay_changed)) > /dev/null; then \
+		echo "SDC FAULT MISSED: the changed constraints passed, see $(PORT_SLACK_DIR)/delay_changed.log"; exit 1; \
+	fi; \
+	grep -q '^Port slack:   out_tready max:' $(PORT_SLACK_DIR)/delay_changed.log \
+		|| { echo "SDC FAULT MISSED: the comparison failed, but not on out_tready"; exit 1; }; \
+	echo "SDC FAULT CAUGHT: out_tready max"

@@ -29,16 +29,7 @@ source $env(RULES_DIR)/rules.tcl
 source $flow_dir/clock_nets.tcl
 source $flow_dir/padding.tcl
 
-# Give the extractor the platform's via resistances, in ohms. The
-# technology LEF has none, and a via is a fifth of a short hop's resistance.
-set tech [ord::get_db_tech]
-set file [open $env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $file] \n] {
-    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
-        [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-    }
-}
-close $file
+source $flow_dir/via_resistance.tcl
 
 proc extract {name} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

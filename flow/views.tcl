@@ -132,25 +132,15 @@ if {$step eq "physical"} {
     exit
 }
 
-# Parasitics of one corner, with the kit's rules, which hold one model for every corner
-set corner $env(VIEWS_CORNER)
-set spef $views/${design}_$corner.spef
-if {$step eq "parasitics"} {
-    read_db $env(INPUT_DB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    exit
-}
-
 # Read one corner only, since with two loaded the fast model takes the slow clock-to-output.
 # The macros have a typical view alone, read at both corners as the flow does.
+set corner $env(VIEWS_CORNER)
 set corner_libs [dict get {SS LIB_FILES FF FAST_LIB_FILES} $corner]
 foreach lib [concat $env($corner_libs) $env(ADDITIONAL_LIBS)] {
     read_liberty $lib
 }
 read_db $env(INPUT_DB)
-read_spef $spef
+read_spef $env(VIEWS_SPEF)
 
 # Read the constraints without the inputs' driving cell, which every arc of the model would otherwise carry
 set ::clock_tree_built 1

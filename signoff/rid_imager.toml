@@ -84,3 +84,16 @@ reason = "slot headers are read only once the synchronized committed pointer sho
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, kept in views/ and rebuilt by make views ahead of the whole run
+[[rebuilt]]
+committed = "views/rid_imager.lef"
+built = "$build/views/rid_imager.lef"
+
+[[rebuilt]]
+committed = "views/rid_imager_*.lib"
+built = "$build/views/rid_imager_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$build/views/*.sdc"
