@@ -2,85 +2,414 @@ Integration notes
 =================
 
 `rid_imager` is a flat hard block for the maritime surveillance radar
-processor. You place it with its ingress edge towards the polar
-resampler and its egress edge towards the fabric. This page gives what
-you need to place, connect, supply and time it.
+processor, built in ASAP7 with two lanes and 18 SRAM macros. You place it
+with its ingress edge towards the polar resampler and its egress edge
+towards the fabric. This page gives what you need to place, connect,
+supply, time and test it.
+
+Measured figures come from run r07, the whole sign-off of a clean
+checkout of commit d81ded9, and each stands once in a table with its run.
+Figures marked [est.] rest on the memories' typical-only Liberty and on
+the specification's macro power, so they are estimates.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-``build/views/``:
+``build/views/``, and ``make gds`` writes the GDS to
+``build/layout/final.gds``. The small views are also kept under version
+control in ``views/``, and every whole sign-off run holds them equal to
+the ones it has just built.
 
-===========================  ========================================================
-file                         contents
-===========================  ========================================================
-``rid_imager.v``             netlist, without fill, tap and decap cells
-``rid_imager.lef``           abstract of the block, supply pins on M9
-``rid_imager_SS.lib``        timing model at the slow corner, functional mode
-``rid_imager_FF.lib``        timing model at the fast corner, functional mode
-``rid_imager_SS.spef``       parasitics at the slow corner
-``rid_imager_FF.spef``       parasitics at the fast corner (the kit has one RC model)
-``func.sdc``, ``shift.sdc``  constraints by mode, with ``common.sdc`` beside them
-===========================  ========================================================
+==============================  ==================================================
+file                            contents
+==============================  ==================================================
+``rid_imager.v``                netlist, without fill, tap and decap cells
+``rid_imager.lef``              abstract of the block, supply pins on M9
+``rid_imager.spef``             parasitics, for every corner (the kit has one RC
+                                model)
+``rid_imager_func_SS.lib``      timing model, functional mode, slow corner
+``rid_imager_func_FF.lib``      timing model, functional mode, fast corner
+``rid_imager_shift_SS.lib``     timing model, scan shift mode, slow corner
+``rid_imager_shift_FF.lib``     timing model, scan shift mode, fast corner
+``rid_imager_func_SS.sdc``      constraints, functional mode, slow corner
+``rid_imager_func_FF.sdc``      constraints, functional mode, fast corner
+``rid_imager_shift_SS.sdc``     constraints, scan shift mode, slow corner
+``rid_imager_shift_FF.sdc``     constraints, scan shift mode, fast corner
+==============================  ==================================================
 
-``make gds`` writes the GDS to ``build/layout/final.gds``. The timing
-models are written without the ports' driving cell, each corner in a
-session of its own.
+The parasitics are extracted with the kit's rules and via resistances,
+as the sign-off extracts them. The timing models and the constraints are
+described under Constraints and timing models.
 
-On M7 the abstract shows one full-height obstruction band over the three
-usable tracks of each group, so every reserved M7 track is open to your
-router. Each band ends half a wire width plus the minimum spacing from
-the reserved track's centre line and is declared with a design rule
-width of one minimum wire (``DESIGNRULEWIDTH``), because the block's own
-M7 metal is minimum width. A minimum-width wire on a reserved track is
-therefore legal against it, while a wider one is not. Every other layer
-keeps its obstructions as drawn from the block.
+Outline and orientation
+-----------------------
 
-Note that the SDC files source the sign-off command's helper for the
-mean clock arrival, which you must replace by the arrival at your level.
+The block is a rectangle with the long side north to south.
 
-Placement and pins
-------------------
+=================================  ==========================
+quantity                           value
+=================================  ==========================
+outline (LEF ``SIZE``)             146.178 x 217.62 um
+area                               31,811 um2
+core, inside a 2.16 um margin      141.858 x 213.30 um
+signal layers                      M1 to M7
+supply layers                      M8 and M9
+=================================  ==========================
 
-The block is a 1.5:1 rectangle with the long side north to south. The
-``in_`` pins and ``core_clk`` are on the west edge, the ``out_`` pins,
-``fab_clk`` and ``fab_rst_n`` on the east edge, and the scan pins on the
-north and south edges. Signals use M1 to M7. One M7 track in four, from
-the die's M7 track origin, is left empty across the block for your own
-routing. Clock trunks inside the block use only the middle track of each
-group of three usable M7 tracks, so that your wires on the empty tracks
-keep the trunks at double spacing.
+Place the block in R0. It was built and checked in this orientation only,
+and the abstract declares no symmetry, so a placer that honours it will
+neither flip nor rotate the block. A rotation would turn the block's routing directions across
+yours. A mirror about the east-west axis would keep both edges and every
+M7 column, but it has not been checked.
+
+To keep the block's pins and M7 tracks on your routing grid, lay out your
+tracks from the kit's offsets and place the block's lower-left corner at
+an x that is a multiple of 0.192 um (the M5 and M7 pitches) and a y that
+is a multiple of 0.048 um (the M4 pitch).
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.084 um into the block. Those on
+the west and east edges are on M4, those on the north and south edges on
+M5. Each span gives the pin centres along the edge, measured from the
+south-west corner.
+
+=====  =====  =====================================================  =====  ==================
+edge   layer  ports                                                  pins   span (um)
+=====  =====  =====================================================  =====  ==================
+west   M4     ``in_data``, ``in_valid``, ``in_last``, ``in_ready``,  69     101.148 to 113.532
+              ``core_clk``, ``core_rst_n``
+east   M4     ``out_tdata``, ``out_tuser``, ``out_tvalid``,          181    71.100 to 121.404
+              ``out_tlast``, ``out_tready``, ``fab_clk``,
+              ``fab_rst_n``
+south  M5     ``scan_in``, ``scan_en``, ``scan_mode``                10     1.020 to 128.988
+north  M5     ``scan_out``                                           8      17.244 to 130.908
+=====  =====  =====================================================  =====  ==================
+
+The position of each scan pin is given with its chain under Test. The
+ports themselves are described in the Ipatinga-RID interface guide,
+section Ports.
 
 Supply
 ------
 
-VDD and VSS straps run on M8 and M9 and are reached through block pins on
-M9. Connect every M9 strap pin of each rail. The block's own static drop
-is held within 3% of the supply, so your grid must keep its share of the
-drop separate, since the two add.
+VDD and VSS are block pins on M9, as vertical straps that run almost the
+whole height of the block. The straps of the two rails alternate.
 
-Timing
+=====  ======  ==========================  ========  =========  ====================
+rail   straps  first strap, west edge      pitch     width      extent (y)
+=====  ======  ==========================  ========  =========  ====================
+VDD    17      x 9.36 um                   8 um      1.6 um     2.151 to 215.469 um
+VSS    18      x 5.36 um                   8 um      1.6 um     2.151 to 215.469 um
+=====  ======  ==========================  ========  =========  ====================
+
+Connect every strap of each rail. The drop analysis held all of them at
+the supply, so a strap left open raises the drop above the figures below.
+Apart from the straps, M9 over the block is free, while M8 carries the
+block's own grid and is shown as drawn in the abstract.
+
+The power comes from the sign-off command's analysis of the testbench's
+sustained workload run (two lanes at full rate, ``core_clk`` at 909 ps
+and ``fab_clk`` at 1,250 ps) at the typical corner in functional mode. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. For each memory the analysis adds the specification's figure (5
+mW for each ``fakeram_256x128`` and 2 mW for each smaller macro, 48.0 mW in
+all) to what its Liberty gives.
+
+=============================================  ========================  ===
+figure                                         value                     run
+=============================================  ========================  ===
+total power                                    173.7 mW [est.]           r07
+memories                                       137.6 mW [est.]           r07
+registers                                      16.9 mW                   r07
+other logic                                    12.7 mW                   r07
+clock tree                                     6.5 mW                    r07
+leakage, part of the groups above              2.4 mW                    r07
+static drop on VDD, with ideal M9 pins         1.12% (7.8 mV) [est.]     r07
+static drop on VSS, with ideal M9 pins         1.62% (11.3 mV) [est.]    r07
+=============================================  ========================  ===
+
+The worst drop lies at the memories (the FFT delay line of lane 0 on VDD,
+the window table of lane 1 on VSS). Your grid's drop at the M9 pins adds
+to the block's own, so keep the two together within your budget for each
+rail.
+
+Reserved M7 tracks
+------------------
+
+One M7 track in four is left empty across the whole block for your own
+routing. The tracks are counted from the block's own M7 track origin,
+which is the kit's offset from the west edge.
+
+=============================================  ================================================
+quantity                                       value
+=============================================  ================================================
+M7 direction, pitch and minimum width          vertical, 0.064 um, 0.032 um
+first M7 track                                 x = 0.016 um from the west edge
+reserved tracks                                x = 0.016 + 0.256 k um, k = 0 to 570 (571 tracks)
+width of your wires on them                    0.032 um
+block's clock trunk tracks on M7               x = 0.144 + 0.256 k um
+reserved track to the nearest trunk track      0.128 um between centres, 0.096 um between edges
+=============================================  ================================================
+
+You may route minimum-width wires along any reserved track over the whole
+height of the block. Every other M7 track can hold the block's own metal.
+The block's M7 clock trunks run only on the middle track of the three
+between two reserved tracks, so your wire keeps a 0.096 um gap to them,
+more than the double spacing (0.064 um) that a trunk needs. The block's
+signal wires can take the tracks right beside a reserved track, at
+minimum spacing from your wire. A wider wire, or a net of yours that needs more than the
+minimum spacing (such as a clock trunk under the same rule), therefore
+must not use a reserved track over the block.
+
+In the abstract, one full-height M7 obstruction band covers the three
+usable tracks of each group. Each band ends half a wire width plus the
+minimum spacing from the centre line of the reserved track beside it.
+The bands are declared with a design rule width of one minimum wire
+(``DESIGNRULEWIDTH``), because at their drawn width the wide-metal spacing
+of the kit would close the reserved tracks. Every other layer keeps its
+obstructions as drawn from the block.
+
+``make abstract`` checks the written LEF against the rule that the rule
+builder derives from the kit. Every reserved track must be free of
+obstruction, with room for a minimum-width wire at the kit's spacing, and
+every other M7 track must be covered over the whole height. The check
+exits with an error on a miss or on anything that it cannot read.
+
+Clocks and port budgets
+-----------------------
+
+Each clock has one tree inside the block. For balancing, treat each clock
+pin as a sink with the mean arrival below, which is the delay from the
+pin to the block's registers. The registers at the ports were held within
+5% of the clock period of this mean. The spread is the delay to the
+earliest and the latest clock pin at the slow corner.
+
+===========  =====================  =====================  =====================  ===
+clock        mean arrival, SS       mean arrival, FF       spread, SS             run
+===========  =====================  =====================  =====================  ===
+core_clk     241.1 ps               140.7 ps               234.2 to 250.0 ps      r07
+fab_clk      89.4 ps                51.6 ps                86.8 to 91.6 ps        r07
+===========  =====================  =====================  =====================  ===
+
+Every budget is the time outside the block, counted from the mean clock
+arrival at the block's registers and not from the clock pin. At the slow
+corner, for example, ``in_data`` must be valid at its pin no later than
+590 ps after the edge reaches the block's registers, which is that much
+plus the ``core_clk`` arrival above after the edge reaches the ``core_clk``
+pin. The hold side of every budget is zero, so an input must keep its
+value at the pin until the edge reaches the block's registers, and an
+output may change at its pin from that moment on. The block's share
+holds the setup uncertainty (27 ps on ``core_clk``, 38 ps on ``fab_clk``)
+and 8 ps of hold uncertainty.
+
+=====================================================  ==========  ==========  ==============
+ports                                                  clock       direction   outside, max
+=====================================================  ==========  ==========  ==============
+``in_data``, ``in_valid``, ``in_last``                 core_clk    in          590 ps
+``in_ready``                                           core_clk    out         590 ps
+``out_tready``                                         fab_clk     in          560 ps
+``out_tdata``, ``out_tuser``, ``out_tvalid``,          fab_clk     out         560 ps
+``out_tlast``
+``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``  core_clk    in, out     590 ps
+``scan_in[7]``, ``scan_out[7]``                        fab_clk     in, out     560 ps
+every port in scan shift mode                          its clock   in, out     5 ns of 10 ns
+``core_rst_n``, ``fab_rst_n``                          none        in          see Resets
+=====================================================  ==========  ==========  ==============
+
+The block was timed with every input, clocks included, driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Keep your
+drivers and loads within that. ``out_tready`` drives the load enable of
+the output register directly, so the fabric must drive it early enough in
+the cycle to meet its budget. ``core_clk`` is synchronous with the
+resampler, and ``fab_clk`` is asynchronous to ``core_clk``.
+
+Constraints and timing models
+-----------------------------
+
+Each constraint file is plain SDC and stands alone. It holds the clocks,
+which it propagates, the case analysis of its mode, the ports' drive and
+load, the derates, the crossing exceptions, the port budgets and the
+reset bounds. Your timer needs no script to read it, but it must take
+``-reference_pin`` on ``set_input_delay`` and ``set_output_delay``. To
+time the block flat, read the netlist, the Liberty and the parasitics of
+one corner, and the file of that corner and mode.
+
+The port budgets count from the mean clock arrival at the block's
+registers (Ipatinga-RID specification, Clocks and power). The sign-off
+measures that mean on the routed block at each corner: it takes every
+register clocked on the rising edge, without the macros and the clock
+gates, counts each at the midpoint between its early and late arrival,
+and averages them. The register whose midpoint lies nearest the mean then
+stands for it, and every budget is given against that register's clock
+pin. The timer starts an input's arrival, and ends an output's required
+time, at the late arrival of that pin for a ``-max`` budget and at its
+early arrival for a ``-min`` budget. The files name the same registers as
+the sign-off, which differ between the corners, so each corner has a file
+of its own. The registers are the same in both modes.
+
+======  ========  ============================================================  =======  =======
+corner  clock     reference clock pin                                           early    late
+======  ========  ============================================================  =======  =======
+SS      core_clk  ``u_egress.u_write.hold_high[1][100]$_DFFE_PP_/CLK``          222.153  259.933
+SS      fab_clk   ``u_egress.u_read.out_tuser[21]$_DFFE_PP_/CLK``               80.307   97.820
+FF      core_clk  ``g_lane[1].u_lane.u_output.u_score.score[3]$_DFFE_PP_/CLK``  129.667  151.435
+FF      fab_clk   ``u_egress.u_read.skid_user[32]$_DFFE_PP_/CLK``               46.846   55.827
+======  ========  ============================================================  =======  =======
+
+The arrivals are in ps from the clock edge at the block's clock pin, from
+run r12. Each file repeats the figures of its corner in a comment above
+the budgets. At your level, add your own arrival at the block's clock pin
+to them. For example, at SS the resampler must bring ``in_data`` to the
+block's pin at most 590 + 259.933 = 849.933 ps after the ``core_clk``
+edge at that pin, and hold it until 222.153 ps after the edge.
+
+If your timer does not take ``-reference_pin``, you can give each budget
+as a delay from the edge at the block's clock pin: add the late arrival
+to every ``-max`` input delay and the early arrival to every ``-min``
+input delay, and take them off the output delays. Note that the reset
+bounds then loosen, because the ``set_max_delay`` from ``core_rst_n`` and
+``fab_rst_n`` counts an output delay without a clock arrival. In
+functional mode at SS the worst setup slack from ``core_rst_n`` rose from
+122 ps to 385 ps in that form, so only the files with the reference pin
+are checked against the sign-off.
+
+``make check-sdc`` times every port in both modes at SS and FF, once
+under the sign-off constraints and once under the hand-off files, on the
+routed netlist with the sign-off's parasitics, and fails when any port's
+worst setup or hold slack differs by more than 1 ps, when a port is timed
+under one file only, or when a file is not read cleanly. ``make
+check-sdc-fault`` shows it failing on the functional file at SS with the
+``out_tready`` budget moved by 1.5 ps. Because the reference registers
+come from the routed tree, the files are written again from every new
+layout.
+
+The timing models are written from the routed netlist and its
+parasitics, one mode and corner a session, from the mode's constraints
+without ``set_driving_cell``, since the driving cell would otherwise be
+counted into every arc. Check arcs carry the constraints' derates, and
+delay arcs are left underated for your timer to derate. ``make
+check-models`` times each model as a black box and compares every arc
+(setup and hold at each input, clock to output at each output, reset to
+output) with the block's own timing at its ports, under the same
+constraints and parasitics. The tolerance is 1 ps plus 0.5% of the path's
+delay inside the block: 1 ps for the model's tables of two decimals,
+which the timer interpolates at your slew and load, and the rest as
+margin. ``make check-models-fault`` shows it failing on the functional
+model at SS with the ``in_valid`` setup moved by 5 ps.
+
+================  =================================================================  ===
+check             result                                                             run
+================  =================================================================  ===
+``check-sdc``     2,108 port slacks agree, largest difference 0.000 ps               r12
+``check-models``  4 models, 534 to 538 arcs each, largest difference 0.94 ps         r12
+``abstract``      571 of 571 reserved M7 tracks free, 1,713 of 1,713 others covered  r12
+================  =================================================================  ===
+
+Resets
 ------
 
-``core_clk`` (909 ps) is synchronous with the resampler, and the
-resampler must launch ``in_data``, ``in_valid`` and ``in_last`` and
-capture ``in_ready`` within 590 ps of the block's mean clock arrival.
-``fab_clk`` (1,250 ps) is asynchronous to ``core_clk``, and the egress
-ports have 560 ps of ``fab_clk`` outside the block. ``out_tready`` drives
-the load enable of the output register directly, so the fabric must
-drive it early enough in the cycle to meet that budget.
+Both resets are active low and asserted asynchronously. Each is released
+through a synchronizer in every clock domain that it reaches, so you can
+release it at any time.
 
-Both resets are asynchronous and must stay asserted for at least eight
-cycles of both clocks. When ``core_rst_n`` is asserted, the resampler
-must abandon its current packet: the first beat taken after the reset is
-a header.
+==================================  ===========================================================
+rule                                what you must do or can expect
+==================================  ===========================================================
+minimum pulse                       Hold each reset asserted for at least eight cycles of
+                                    both clocks.
+timing                              None to either clock. Inside the block each reset
+                                    reaches its synchronizers within 909 ps of its pin.
+ports during reset                  ``in_ready`` is low while ``core_rst_n`` is asserted, and
+                                    ``out_tvalid`` is low while ``fab_rst_n`` is asserted.
+``core_rst_n`` alone                The resampler must abandon its current packet on the same
+                                    reset, because the first beat that the block takes after
+                                    it is a header. The geometry registers return to their
+                                    reset values, so send a geometry packet again before
+                                    cells that need other values. Frames already committed
+                                    to egress are still sent whole.
+``fab_rst_n`` alone                 Up to five frames (nine at three lanes) are dropped, each from the front of its
+                                    lane's order. The lanes wait until the fabric side leaves
+                                    reset.
+memories                            Not reset. The window table keeps its entries through a
+                                    reset and is undefined only after power-up.
+scan mode                           The resets bypass their synchronizers. Hold both
+                                    deasserted while the chains shift.
+==================================  ===========================================================
+
+The Ipatinga-RID specification, section Resets, gives the effect of each
+reset in full.
 
 Test
 ----
 
-Scan shift runs at 100 MHz. Hold ``scan_mode`` high for test; it opens
-the clock gates' test path and lets the resets bypass their
-synchronizers. ``scan_en`` selects shift. Chains 0 to 6 are clocked by
-``core_clk`` and chain 7 by ``fab_clk``. Every flop inverts, so a chain
-of odd length inverts the pattern.
+Every functional register is a mux-D scan flop. The only registers outside
+the chains are the first two stages of the three reset synchronizers.
+
+To test, hold ``scan_mode`` high, which opens the clock gates' test path
+and lets the resets bypass their synchronizers. ``scan_en`` high selects
+shift. Shift runs at 100 MHz on both clocks. In functional mode hold
+``scan_en`` and ``scan_mode`` low, as the functional constraints assume.
+ASAP7 scan flops have only an inverted output, so a chain of odd length
+returns the pattern inverted.
+
+=====  ========  ====================  =====================  ======  =========  ===
+chain  clock     ``scan_in`` x (um)    ``scan_out`` x (um)    flops   inverts    run
+=====  ========  ====================  =====================  ======  =========  ===
+0      core_clk  1.020                 17.244                 1,328   no         r07
+1      core_clk  19.356                30.876                 1,329   yes        r07
+2      core_clk  37.596                53.532                 1,329   yes        r07
+3      core_clk  55.836                63.324                 1,328   no         r07
+4      core_clk  74.172                87.996                 1,329   yes        r07
+5      core_clk  92.412                94.716                 1,329   yes        r07
+6      core_clk  110.652               126.876                1,329   yes        r07
+7      fab_clk   128.988               130.908                423     yes        r07
+=====  ========  ====================  =====================  ======  =========  ===
+
+``scan_en`` is at x 87.036 um and ``scan_mode`` at x 92.700 um on the south
+edge. ``make scan-shift`` simulates a shift through every chain on the
+final netlist.
+
+Rule scripts
+------------
+
+The three manufacturability rules (clock trunks on M6 and M7 at double
+spacing, one site of padding beside every cell with five or more signal
+pins, and the reserved M7 tracks) are built from the installed kit by
+``scripts/rules/build_rules.tcl`` and counted in the routed block by
+``scripts/rules/count_rules.tcl``. Both run in the router's Tcl shell,
+and the Tools page in ``tools/``, section Steps, names the tool.
+
+``make rules`` writes the rules into ``build/rules/``. ``rules.tcl`` holds
+the values that the flow and the counter share, ``padded_masters.txt`` the
+padded masters and ``clock_ndr.tcl`` the trunk's non-default rule.
+``make rules-count`` counts each rule's violations in
+``build/layout/final.odb``, prints each count and exits with an error
+unless all three are zero.
+
+=========================  ==========  ===
+rule                       violations  run
+=========================  ==========  ===
+padding                    0           r07
+clock trunks on M6 and M7  0           r07
+reserved M7 tracks         0           r07
+=========================  ==========  ===
+
+What was not checked
+--------------------
+
+* The abstract's M7 bands have not been tried in a route at the chip
+  level, and only the R0 orientation was checked.
+* The memories are black boxes with typical-only timing and no layout,
+  so their paths, the power and the drop are estimates, and DRC and LVS
+  took them as their LEF pins.
+* The DRC deck ran on 66 of the die's 330 windows, and its 70,646
+  markers in rules that stock blocks also break were not judged. ASAP7
+  has no LVS deck, so the GDS's metal and vias were traced to the cells'
+  pins without extracting devices. The kit has no antenna rules.
+* The drop was analysed with every M9 pin held at the supply, without
+  your grid.
+* Capture at the functional clock rates is not timed in test mode, and no
+  test patterns or fault coverage come with the block.

@@ -346,7 +346,7 @@ for about two cycles per frame.
 3          76,373  14,263     26      11.0 core cycles, by egress  11.00
 =========  ======  =========  ======  ===========================  ========
 
-The measured figure is the ``FIGURE core_cycles_per_distribution`` line
+The measured figure, from run r11, is the ``FIGURE core_cycles_per_distribution`` line
 of the ``workload`` run of the testbench, in core cycles per
 distribution, taken as the slower of its two phases. You get it at two
 lanes from ``make bench``, and at one and three lanes from

@@ -16,12 +16,17 @@ r04  first whole sign-off        GDS, sign-off       +28.6      0      +4.8     
 r05  reorder pin access          detailed route      +15.9 [4]  0      +7.6       0         411 to 0        31,811
 r06  power grid                  GDS, power and ir   +21.5      0      +5.8       0         0               31,811
 r07  whole sign-off, clean tree  GDS, sign-off       +21.5      0      +5.8       0         0               31,811
+r08  hold margin, eco stage      GDS, slack          +27.4      0      +13.2      0         0               31,811
+r09  mutants, three attempts     mutants             n/a        n/a    n/a        n/a       n/a             n/a
+r10  worst paths at closing      timing reports      +27.4      0      +13.2      0         0               31,811
+r11  one and three lanes         bench, synthesis    n/a        n/a    n/a        n/a       n/a             [5]
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
 [2] cell and macro area; the outline is sized from it at 52%.
 [3] router shorts at the reorder memories' pins, fixed in r05.
 [4] on global routes, after repair.
+[5] cell counts only: 27,633 cells at one lane, 76,373 at three.
 
 The placed design (flow through placement, as CI runs it) meets setup
 with +24.5 ps on ``core_clk`` and +340 ps on ``fab_clk`` at the slow
