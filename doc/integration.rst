@@ -7,8 +7,8 @@ with its ingress edge towards the polar resampler and its egress edge
 towards the fabric. This page gives what you need to place, connect,
 supply, time and test it.
 
-Measured figures come from run r07, the whole sign-off of a clean
-checkout of commit d81ded9, and each stands once in a table with its run.
+Measured figures come from run r13, the whole sign-off of a clean
+checkout of commit 1984d97 (release 1.0), and each stands once in a table with its run.
 Figures marked [est.] rest on the memories' typical-only Liberty and on
 the specification's macro power, so they are estimates.
 
@@ -121,14 +121,14 @@ all) to what its Liberty gives.
 =============================================  ========================  ===
 figure                                         value                     run
 =============================================  ========================  ===
-total power                                    173.7 mW [est.]           r07
-memories                                       137.6 mW [est.]           r07
-registers                                      16.9 mW                   r07
-other logic                                    12.7 mW                   r07
-clock tree                                     6.5 mW                    r07
-leakage, part of the groups above              2.4 mW                    r07
-static drop on VDD, with ideal M9 pins         1.12% (7.8 mV) [est.]     r07
-static drop on VSS, with ideal M9 pins         1.62% (11.3 mV) [est.]    r07
+total power                                    173.8 mW [est.]           r13
+memories                                       137.6 mW [est.]           r13
+registers                                      16.9 mW                   r13
+other logic                                    12.7 mW                   r13
+clock tree                                     6.5 mW                    r13
+leakage, part of the groups above              2.4 mW                    r13
+static drop on VDD, with ideal M9 pins         1.12% (7.8 mV) [est.]     r13
+static drop on VSS, with ideal M9 pins         1.62% (11.3 mV) [est.]    r13
 =============================================  ========================  ===
 
 The worst drop lies at the memories (the FFT delay line of lane 0 on VDD,
@@ -190,8 +190,8 @@ earliest and the latest clock pin at the slow corner.
 ===========  =====================  =====================  =====================  ===
 clock        mean arrival, SS       mean arrival, FF       spread, SS             run
 ===========  =====================  =====================  =====================  ===
-core_clk     241.1 ps               140.7 ps               234.2 to 250.0 ps      r07
-fab_clk      89.4 ps                51.6 ps                86.8 to 91.6 ps        r07
+core_clk     241.0 ps               140.6 ps               234.0 to 249.3 ps      r13
+fab_clk      89.1 ps                51.3 ps                87.1 to 91.2 ps        r13
 ===========  =====================  =====================  =====================  ===
 
 Every budget is the time outside the block, counted from the mean clock
@@ -358,14 +358,14 @@ returns the pattern inverted.
 =====  ========  ====================  =====================  ======  =========  ===
 chain  clock     ``scan_in`` x (um)    ``scan_out`` x (um)    flops   inverts    run
 =====  ========  ====================  =====================  ======  =========  ===
-0      core_clk  1.020                 17.244                 1,328   no         r07
-1      core_clk  19.356                30.876                 1,329   yes        r07
-2      core_clk  37.596                53.532                 1,329   yes        r07
-3      core_clk  55.836                63.324                 1,328   no         r07
-4      core_clk  74.172                87.996                 1,329   yes        r07
-5      core_clk  92.412                94.716                 1,329   yes        r07
-6      core_clk  110.652               126.876                1,329   yes        r07
-7      fab_clk   128.988               130.908                423     yes        r07
+0      core_clk  1.020                 17.244                 1,328   no         r13
+1      core_clk  19.356                30.876                 1,329   yes        r13
+2      core_clk  37.596                53.532                 1,329   yes        r13
+3      core_clk  55.836                63.324                 1,328   no         r13
+4      core_clk  74.172                87.996                 1,329   yes        r13
+5      core_clk  92.412                94.716                 1,329   yes        r13
+6      core_clk  110.652               126.876                1,329   yes        r13
+7      fab_clk   128.988               130.908                423     yes        r13
 =====  ========  ====================  =====================  ======  =========  ===
 
 ``scan_en`` is at x 87.036 um and ``scan_mode`` at x 92.700 um on the south
@@ -392,9 +392,9 @@ unless all three are zero.
 =========================  ==========  ===
 rule                       violations  run
 =========================  ==========  ===
-padding                    0           r07
-clock trunks on M6 and M7  0           r07
-reserved M7 tracks         0           r07
+padding                    0           r13
+clock trunks on M6 and M7  0           r13
+reserved M7 tracks         0           r13
 =========================  ==========  ===
 
 What was not checked
@@ -405,7 +405,7 @@ What was not checked
 * The memories are black boxes with typical-only timing and no layout,
   so their paths, the power and the drop are estimates, and DRC and LVS
   took them as their LEF pins.
-* The DRC deck ran on 66 of the die's 330 windows, and its 70,646
+* The DRC deck ran on 66 of the die's 330 windows, and its 70,299
   markers in rules that stock blocks also break were not judged. ASAP7
   has no LVS deck, so the GDS's metal and vias were traced to the cells'
   pins without extracting devices. The kit has no antenna rules.

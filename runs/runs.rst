@@ -20,6 +20,8 @@ r08  hold margin, eco stage      GDS, slack          +27.4      0      +13.2    
 r09  mutants, three attempts     mutants             n/a        n/a    n/a        n/a       n/a             n/a
 r10  worst paths at closing      timing reports      +27.4      0      +13.2      0         0               31,811
 r11  one and three lanes         bench, synthesis    n/a        n/a    n/a        n/a       n/a             [5]
+r12  views of closing layout     views and checks    +27.4      0      +13.2      0         0               31,811
+r13  release 1.0, whole run      GDS, sign-off       +27.4      0      +13.2      0         0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
