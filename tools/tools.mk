@@ -73,9 +73,9 @@ endef
 # Router settings that only the layout tool has: pins the clock trunks to their layers
 ROUTE_HOOK := tools/route_hook.tcl
 
-# Four-state run of one short bench case
+# Four-state run of one short bench case, with the sources of DESIGN_FILE
 define run-fourstate
-tools/fourstate.sh $(BUILD)/fourstate
+DESIGN_FILE=$(DESIGN_FILE) tools/fourstate.sh $(FOURSTATE_DIR)
 endef
 
 # Scan shift simulation of every chain, on the netlist of a layout database
