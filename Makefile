@@ -42,8 +42,10 @@ RULES_DIR    := $(BUILD)/rules
 LAYOUT_DIR   := $(BUILD)/layout
 EQUIV_DIR    := $(BUILD)/equivalence
 BENCH_DIR    := $(BUILD)/bench
-CHECK_DIR    := $(BUILD)/check
+CHECK_DIR    ?= $(BUILD)/check
 STAMPS       := $(BUILD)/stamps
+FOURSTATE_DIR ?= $(BUILD)/fourstate
+DESIGN_FILE  ?= design.json
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
 PLACED_DEF     := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
@@ -132,16 +134,22 @@ route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
 
 # Final database, its DEF and the GDS
-FINAL_DEF := $(LAYOUT_DIR)/final.def
-FINAL_GDS := $(LAYOUT_DIR)/final.gds
+RELEASE_DEF := $(LAYOUT_DIR)/final.def
+RELEASE_GDS := $(LAYOUT_DIR)/final.gds
 
-$(FINAL_DEF): $(LAYOUT_DIR)/final.odb ;
+$(RELEASE_DEF): $(LAYOUT_DIR)/final.odb ;
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
+$(RELEASE_GDS): $(RELEASE_DEF) scripts/stream_gds.py
 	@echo "layout: streaming the GDS"
-	python3 scripts/stream_gds.py --def $(FINAL_DEF) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	python3 scripts/stream_gds.py --def $(RELEASE_DEF) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
-gds: $(FINAL_GDS)
+gds: $(RELEASE_GDS)
+
+# Final layout that the checks, pictures and views read: release 1.0's unless FINAL_DIR names another
+FINAL_DIR ?= $(LAYOUT_DIR)
+FINAL_ODB := $(FINAL_DIR)/final.odb
+FINAL_DEF := $(FINAL_DIR)/final.def
+FINAL_GDS := $(FINAL_DIR)/final.gds
 
 # Worst setup paths at the slow corner and hold paths at the fast corner of each mode, on the
 # routed layout as it stands and the parasitics that the last whole sign-off extracted
@@ -157,7 +165,7 @@ worst-paths: $(PATHS_RUNS:%=$(PATHS_DIR)/%.txt)
 $(PATHS_DIR)/%.txt: scripts/worst_paths.tcl $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	@mkdir -p $(@D)
 	@echo "paths: $(call paths-word,1) mode, $(call paths-word,2) at $(call paths-word,3)"
-	PATHS_SDC=constraints/$(call paths-word,1).sdc PATHS_CHECK=$(call paths-word,2) \
+	PATHS_SDC=constraints/$(call paths-word,1).sdc PATHS_CHECK=$(call paths-word,2) PATHS_THROUGH='$(PATHS_THROUGH)' \
 	PATHS_LIBS='$(if $(filter SS,$(call paths-word,3)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)' \
 	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(PARASITICS_DIR)/$(call paths-word,3).spef \
 	PATHS_SUMMARY=$@ PATHS_REPORT=$(PATHS_DIR)/$*.rpt \
@@ -171,7 +179,7 @@ picture: $(FINAL_DEF)
 		|| { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Skew and insertion delay of each clock domain on the final database
-clocks: $(LAYOUT_DIR)/final.odb
+clocks: $(FINAL_ODB)
 	CHECK_DB=$< $(call run-layout,$(LAYOUT_DIR),check_clock,scripts/check_clock.tcl)
 
 # Placed design: the placement stage writes its DEF beside its database
@@ -233,11 +241,13 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets of the placed design and the flow's settings
-check: $(PLACED_DEF)
-	@mkdir -p $(CHECK_DIR)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --flow flow
+CHECK_DEF ?= $(PLACED_DEF)
 
-ci: synth place equivalence signoff-ci early check
+check: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --flow flow
+
+ci: synth place equivalence signoff-ci early check eco-signoff-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib \
@@ -246,11 +256,11 @@ clean:
 # Project's own checks on the final layout
 .PHONY: rules-count scan-shift vt checks signoff whole-signoff
 
-rules-count: $(LAYOUT_DIR)/final.odb
+rules-count: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
 	COUNT_DB=$< $(call run-layout,$(CHECK_DIR),count_rules,scripts/rules/count_rules.tcl) | grep '^Count:'
 
-scan-shift: $(LAYOUT_DIR)/final.odb
+scan-shift: $(FINAL_ODB)
 	$(call run-scan-shift,$<,$(CHECK_DIR)/scan)
 
 vt: $(FINAL_DEF)
@@ -261,12 +271,12 @@ checks:
 	@failed=""; \
 	for check in rules-count clocks fourstate scan-shift vt check abstract check-models; do \
 		echo "checks: make $$check"; \
-		$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.odb -o $(LAYOUT_DIR)/place.odb $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -o $(FINAL_ODB) -o $(LAYOUT_DIR)/place.odb $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECKS PASS: rules-count clocks fourstate scan-shift vt check abstract check-models"
 
-# Run the whole sign-off once the layout is built, and keep its exit status for the signoff target.
+# Run the whole sign-off of release 1.0 once its layout is built, and keep its exit status.
 # Whole runs take most of the machine's memory, so they queue on a lock that every build folder shares.
 whole-signoff: gds
 	$(MAKE) --no-print-directory -j 4 views
@@ -275,14 +285,29 @@ whole-signoff: gds
 	flock build/.signoff.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(DESIGN) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(DESIGN).status
 
-# Build from a clean checkout to GDS, then run the whole sign-off and the own checks, in that order;
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# Build release 1.0 and then the ECO of release 1.1 from a clean checkout to GDS, and run each one's
+# whole sign-off, own checks and port slack check of its hand-off constraints, in that order, naming
+# whatever fails; SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv
+SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1_1
+
 .NOTPARALLEL: signoff
-signoff: whole-signoff checks
-	@status=$$(cat $(BUILD)/signoff/$(DESIGN).status); \
-	if [ "$$status" != 0 ]; then echo "SIGNOFF TARGET FAIL: sign-off exited with $$status, own checks passed"; exit 1; fi; \
-	echo "SIGNOFF TARGET PASS: sign-off and own checks"
+signoff:
+	@rm -f $(SIGNOFF_CONFIGS:%=$(BUILD)/signoff/%.status)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		status=$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null || echo "not run"); \
+		echo "signoff: $$config sign-off exit status $$status"; \
+		[ "$$status" = 0 ] || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS: $(SIGNOFF_STEPS)"
 
 # Hand-off views
 include views.mk
 include lanes.mk
+include eco.mk

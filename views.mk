@@ -1,6 +1,6 @@
 # Hand-off views of the final layout
 
-VIEWS_DIR    := $(BUILD)/views
+VIEWS_DIR    ?= $(BUILD)/views
 VIEW_CORNERS := SS FF
 VIEW_MODES   := func shift
 VIEW_MODELS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
@@ -12,14 +12,15 @@ VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 VIEWS        := $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
 
 # Views kept under version control, which sign-off holds equal to the ones just built
-COMMITTED_VIEWS := $(patsubst $(VIEWS_DIR)/%,views/%,$(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS))
+VIEWS_COMMITTED ?= views
+COMMITTED_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(VIEWS_COMMITTED)/%,$(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS))
 
 .PHONY: views views-commit views-sums check-models check-models-fault
 
 views: $(VIEWS)
 
 # Netlist and abstract
-$(VIEWS_DIR)/%.v $(VIEWS_DIR)/%.lef: $(LAYOUT_DIR)/final.odb flow/views.tcl $(RULES_DIR)/rules.tcl
+$(VIEWS_DIR)/%.v $(VIEWS_DIR)/%.lef: $(FINAL_ODB) flow/views.tcl $(RULES_DIR)/rules.tcl
 	@echo "views: netlist and abstract"
 	@mkdir -p $(VIEWS_DIR)/logs
 	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=physical $(call run-layout,$(VIEWS_DIR)/logs,physical,flow/views.tcl)
@@ -33,7 +34,7 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF) scripts/extract_rc.tcl flow/via_resist
 
 # Timing model of one mode at one corner, each in a session of its own
 define view-model
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_SPEFS) \
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FINAL_ODB) flow/views.tcl $(VIEW_SPEFS) \
 		$(VIEWS_DIR)/model/$(1).sdc $(VIEWS_DIR)/model/common.sdc $(call corner-libs,$(2)) $(MACRO_LIBS) $(MODEL_HOOK)
 	@echo "views: timing model of $(1) mode at $(2)"
 	@mkdir -p $(VIEWS_DIR)/logs
@@ -64,9 +65,9 @@ $(VIEWS_DIR)/model/%.sdc: constraints/%.sdc
 
 # Copy the small views into views/ for a commit
 views-commit: $(VIEWS)
-	@mkdir -p views
-	cp $(filter %.lef %.lib %.sdc,$^) views/
-	@echo "views: $(words $(COMMITTED_VIEWS)) files copied into views/"
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(filter %.lef %.lib %.sdc,$^) $(VIEWS_COMMITTED)/
+	@echo "views: $(words $(COMMITTED_VIEWS)) files copied into $(VIEWS_COMMITTED)/"
 
 # Size and SHA-256 of the views that stay in the build folder, for the release record
 views-sums: $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEFS) $(FINAL_GDS)

@@ -164,12 +164,12 @@ def main():
     found.check("views", not unknown, f"{len(unknown)} masters without LEF" + (f": {', '.join(unknown[:5])}" if unknown else ""))
     area = {"cells": 0.0, "macros": 0.0}
     for master, *_ in design["components"].values():
-        if master in masters:
+        if master in masters and not master.startswith("FILLER"):
             width, height, _, _, block = masters[master]
             area["macros" if block else "cells"] += width * height
     placed = (area["cells"] + area["macros"]) / core_area
     found.check("utilization", UTILIZATION <= placed <= UTILIZATION_CEILING,
-                f"{100 * placed:.1f}% of the core after placement (from {100 * UTILIZATION:.0f}% to {100 * UTILIZATION_CEILING:.0f}%)")
+                f"{100 * placed:.1f}% of the core in cells and macros, fill aside (from {100 * UTILIZATION:.0f}% to {100 * UTILIZATION_CEILING:.0f}%)")
     with open(os.path.join(options.flow, "floorplan.tcl")) as script:
         text = script.read()
     settings = {name: float(value) for name, value in re.findall(r"^set (utilization|aspect) ([\d.]+)", text, re.M)}

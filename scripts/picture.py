@@ -22,6 +22,8 @@ OTHER_COLOUR = "#6e6e6e"
 ROW_COLOUR = "#ececec"
 TEXT_COLOUR = "#1a1a1a"
 LEADER_COLOUR = "#8a8a8a"
+UNCHANGED_COLOUR = "#c4c4c4"
+MARKS = {"added": "#e01010", "resized": "#1f4fd0"}
 
 PIN_GROUPS = [
     (re.compile(r"^(core|fab)_clk$"), "clocks", CLOCK_COLOUR),
@@ -86,6 +88,19 @@ def read_masters(lef_files):
             if size:
                 masters[match[2]] = (float(size[1]), float(size[2]), kind)
     return masters
+
+
+def read_marked(path):
+    marked = {"added": [], "removed": [], "resized": []}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] not in marked or len(fields) < 2:
+                raise ValueError(f"{path}:{number} is not an added, removed or resized cell: {line.strip()[:80]}")
+            marked[fields[0]].append(fields[1])
+    return marked
 
 
 def read_def(path, masters):
@@ -187,13 +202,18 @@ def spread_units(unit, nets, voters):
     return passes
 
 
+def is_logic(name, master, masters):
+    return (masters[master][2] == "CORE" and not master.startswith(("FILLER", "TAPCELL", "DECAP"))
+            and not name.startswith("PHY_"))
+
+
 def assign_units(design, masters):
     unit = {}
     for name, (master, *_) in design["components"].items():
         kind = masters[master][2]
         if kind == "BLOCK":
             unit[name] = unit_of(name) or "other"
-        elif kind != "CORE" or master.startswith(("FILLER", "TAPCELL", "DECAP")) or name.startswith("PHY_"):
+        elif not is_logic(name, master, masters):
             continue
         elif name.startswith("clkbuf_") or master.startswith("ICG"):
             unit[name] = "clock"
@@ -498,6 +518,30 @@ def place_legend(canvas, design, entries, extents):
                          f"into the east pin labels, which reach up to {extents['east'][1]:.0f} um")
 
 
+def cell_view(design, masters, view, groups, legend, path, box, pixel, size, threads):
+    # Draw each group of cells in its colour, later groups over earlier ones
+    layout = db.Layout()
+    layout.dbu = design["dbu"]
+    canvas = Canvas(layout, layout.create_cell(design["name"]), pixel, size)
+    draw_rows(canvas, design)
+    for fill, names in groups:
+        layer = canvas.layer(colour(fill))
+        for name in names:
+            canvas.box(layer, instance_box(design, masters, name))
+    macros = draw_macros(canvas, design, masters)
+    label_macros(canvas, design, masters, macros)
+    count, extents = draw_pins(canvas, design)
+    place_legend(canvas, design, legend_entries(design, legend), extents)
+    cells = sum(len(names) for _, names in groups)
+    print(f"picture: {view} view with {cells} cells, {len(macros)} macros, {count} pins")
+    render(layout, canvas, path, box, threads)
+
+
+MACRO_LEGEND = [
+    ("heading", "memory macros"),
+    ("swatch", tint(UNITS["lane 0"], 0.72), colour(UNITS["lane 0"]), "tinted by unit"),
+]
+
 CELL_LEGEND = [
     ("heading", "standard cells by unit"),
     *[("swatch", colour(value), colour(value), key) for key, value in UNITS.items()],
@@ -506,23 +550,38 @@ CELL_LEGEND = [
     ("note", "registers by instance name,"),
     ("note", "other cells by the majority"),
     ("note", "unit of the cells on their nets"),
-    ("heading", "memory macros"),
-    ("swatch", tint(UNITS["lane 0"], 0.72), colour(UNITS["lane 0"]), "tinted by unit"),
+    *MACRO_LEGEND,
 ]
 
 
+def eco_legend(marked):
+    grey = colour(UNCHANGED_COLOUR)
+    entries = [("heading", "standard cells"), ("swatch", grey, grey, "other cells")]
+    count = {kind: f"{len(names)} cell" + ("s" if len(names) != 1 else "") for kind, names in marked.items()}
+    for kind, fill in MARKS.items():
+        if marked[kind]:
+            entries.append(("swatch", colour(fill), colour(fill), f"{count[kind]} {kind} by the ECO"))
+    if marked["removed"]:
+        entries.append(("note", f"{count['removed']} removed, not drawn"))
+    return entries + MACRO_LEGEND
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Draw the placed and the routed layout of a DEF.")
+    parser = argparse.ArgumentParser(description="Draw the placed, routed and ECO views of a DEF.")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--placed", help="PNG of the cells coloured by unit")
     parser.add_argument("--routed", help="PNG of the signal wires")
+    parser.add_argument("--marked", help="cell list of the ECO, lines of added, removed or resized cells")
+    parser.add_argument("--eco", help="PNG of the cells that the ECO added or resized")
     parser.add_argument("--size", type=int, default=1200, help="long side in pixels")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
-    if not (args.placed or args.routed):
-        parser.error("name at least one of --placed and --routed")
-    for path in [args.def_file] + args.lef:
+    if not (args.placed or args.routed or args.eco):
+        parser.error("name at least one of --placed, --routed and --eco")
+    if bool(args.marked) != bool(args.eco):
+        parser.error("--marked and --eco go together")
+    for path in [args.def_file] + args.lef + ([args.marked] if args.marked else []):
         if not os.path.isfile(path):
             print(f"picture: no file {path}")
             return 1
@@ -537,29 +596,44 @@ def main():
         return 1
     print(f"picture: read {len(design['components'])} components, {len(design['pins'])} pins, "
           f"{len(design['nets'])} nets in {time.time() - start:.0f} s")
-    dbu = design["dbu"]
-    legend_chars = max(len(values[-1]) + 3 for _, *values in legend_entries(design, CELL_LEGEND))
+
+    # Check that the ECO list belongs to this DEF
+    legends = [CELL_LEGEND]
+    if args.marked:
+        marked = read_marked(args.marked)
+        shown = marked["added"] + marked["resized"]
+        missing = [name for name in shown if name not in design["components"]]
+        if not shown:
+            print(f"picture: {args.marked} lists no added or resized cell")
+            return 1
+        if missing:
+            print(f"picture: {len(missing)} of the {len(shown)} added or resized cells in {args.marked} "
+                  f"are not in {args.def_file}, such as {missing[0]}")
+            return 1
+        legends.append(eco_legend(marked))
+
+    # Size the frame for the widest legend, so that every view has the same frame
+    legend_chars = max(len(values[-1]) + 3 for legend in legends for _, *values in legend_entries(design, legend))
     box, pixel, size = scale(design, args.size, legend_chars)
 
     # Draw the placed view, cells coloured by unit
     if args.placed:
         unit = assign_units(design, masters)
-        layout = db.Layout()
-        layout.dbu = dbu
-        canvas = Canvas(layout, layout.create_cell(design["name"]), pixel, size)
-        draw_rows(canvas, design)
-        classes = {key: canvas.layer(colour(value)) for key, value in UNITS.items()}
-        classes["clock"] = canvas.layer(colour(CLOCK_COLOUR))
-        classes["other"] = canvas.layer(colour(OTHER_COLOUR))
-        cells = [name for name in unit if masters[design["components"][name][0]][2] == "CORE"]
-        for name in cells:
-            canvas.box(classes[unit[name]], instance_box(design, masters, name))
-        macros = draw_macros(canvas, design, masters)
-        label_macros(canvas, design, masters, macros)
-        count, extents = draw_pins(canvas, design)
-        place_legend(canvas, design, legend_entries(design, CELL_LEGEND), extents)
-        print(f"picture: placed view with {len(cells)} cells, {len(macros)} macros, {count} pins")
-        render(layout, canvas, args.placed, box, args.threads)
+        classes = {**UNITS, "clock": CLOCK_COLOUR, "other": OTHER_COLOUR}
+        groups = {key: (value, []) for key, value in classes.items()}
+        for name, value in unit.items():
+            if masters[design["components"][name][0]][2] == "CORE":
+                groups[value][1].append(name)
+        cell_view(design, masters, "placed", list(groups.values()), CELL_LEGEND, args.placed,
+                  box, pixel, size, args.threads)
+
+    # Draw the ECO view, the added and resized cells over the others in grey
+    if args.eco:
+        changed = set(shown)
+        groups = [(UNCHANGED_COLOUR, [name for name, (master, *_) in design["components"].items()
+                                      if name not in changed and is_logic(name, master, masters)])]
+        groups += [(fill, marked[kind]) for kind, fill in MARKS.items()]
+        cell_view(design, masters, "ECO", groups, eco_legend(marked), args.eco, box, pixel, size, args.threads)
 
     # Draw the routed view from the wiring in the DEF
     if args.routed:

@@ -171,9 +171,20 @@ proc ps {value} {
     format %.1f $value
 }
 
+# Keep to paths through the cells that PATHS_THROUGH names, where it is set
+set through {}
+if {[info exists env(PATHS_THROUGH)] && $env(PATHS_THROUGH) ne ""} {
+    set cells [get_cells $env(PATHS_THROUGH)]
+    if {![llength $cells]} {
+        error "Worst paths: no cell matches $env(PATHS_THROUGH)"
+    }
+    set through [list -through [get_pins -of_objects $cells -filter "direction == output"]]
+    puts "Worst paths: only paths through the [llength $cells] cells of $env(PATHS_THROUGH)"
+}
+
 # Find the worst endpoints of each path group, then the worst of all
 puts "Worst paths: finding the $path_count worst $check endpoints"
-set ends [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+set ends [find_timing_paths {*}$through -path_delay $side -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
 if {![llength $ends]} {
     error "Worst paths: no constrained $check paths"
 }
