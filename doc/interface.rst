@@ -114,6 +114,29 @@ distribution of ``n1`` and beats 8 to 15 that of ``n2``, each in
 zero-centered order. Bits ``16i + 15`` to ``16i`` of beat ``j`` (or
 ``8 + j``) hold bin ``-32 + 8j + i``. ``out_tlast`` is high on beat 15.
 
+Each bin is a 16-bit two's complement value, and the distribution value
+it stands for is ``bin * 2^E1`` for ``n1`` and ``bin * 2^E2`` for
+``n2``. Within the block, each distribution is scaled down to 16 bits by
+its block exponent ``e`` from 0 to 7, which is ``E - 16 + s`` for the
+kernel scale shift ``s`` that the frame used (0 for frames 0 to 3, and
+for every frame while ``adapt`` is 0). At ``e = 0`` the bin equals the
+value before scaling. At ``e >= 1`` the releases differ, where a step is
+one unit of the bin:
+
+=======  ===========================================  ===========================================
+release  bin                                          error against the value before scaling
+=======  ===========================================  ===========================================
+1.0      truncated toward minus infinity              0 to just under one step, always low
+1.1      rounded to nearest, ties up, held at +32767  at most half a step, under one at +32767
+=======  ===========================================  ===========================================
+
+A release 1.1 bin is the release 1.0 bin or one more. Truncation sets a
+distribution's bins low by about half a step on average, and rounding
+removes this bias. ``e`` is chosen in the same way in both releases, so
+``out_tuser``, the beat order, the window that later frames use and the
+timing of every port do not change. The specification's
+Block exponent and output bins section gives both rules to the bit.
+
 ``out_tuser`` is the same on every beat of a packet:
 
 =========  ===================================================

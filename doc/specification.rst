@@ -162,12 +162,47 @@ Each distribution (the 64 real parts for ``n1``, the 64 imaginary parts
 for ``n2``) gets its own block exponent ``e`` from 0 to 7: the smallest
 ``e`` for which every value ``v`` of that distribution satisfies
 ``-2^15 <= v >>> e <= 2^15 - 1``, where ``>>>`` is an arithmetic shift.
-Each output bin is ``v >>> e`` as a 16-bit two's complement value. No
-rounding or saturation is applied.
+Each output bin is a 16-bit two's complement value. In release 1.1 it is
+rounded to nearest, with ties rounded up (toward plus infinity). For
+``e = 0`` the bin is ``v``. For ``e >= 1`` the bin is
+
+.. math::
+
+   \mathrm{bin} = \min\left(2^{15} - 1,\ \left\lfloor \frac{v}{2^{e}} \right\rfloor + v[e-1]\right)
+   = \min\left(2^{15} - 1,\ \left\lfloor \frac{v + 2^{e-1}}{2^{e}} \right\rfloor\right)
+
+where ``v[e-1]`` is bit ``e - 1`` of ``v``, the last bit that the shift
+drops. The choice of ``e`` puts ``v >>> e`` within -32768 to 32767, and
+adding 0 or 1 can leave that range only at the top. The sum therefore
+never falls below -32768, and the one value that overflows, +32768, is
+held at +32767. For example, ``v = 3`` with ``e = 1`` gives 2, and
+``v = -3`` with ``e = 1`` gives -1.
+
+Release 1.0 truncates instead. Both releases choose ``e`` from ``v`` in
+the same way, so ``out_tuser``, the score, the window choice, the beat
+order and the timing of every port are the same in both. The bins agree
+at ``e = 0``, and elsewhere a release 1.1 bin is the release 1.0 bin or
+one more. The bias below is the mean of ``bin * 2^e - v`` over low bits
+``v[e-1:0]`` that are uniformly distributed:
+
+=======  =====================================  ======================
+release  bin for ``e >= 1``                     bias, in units of ``v``
+=======  =====================================  ======================
+1.0      ``v >>> e``                            ``-(2^e - 1) / 2``
+1.1      ``(v >>> e) + v[e-1]``, held at 32767  ``+1/2``
+=======  =====================================  ======================
+
+Truncation thus sets every bin of a distribution with ``e >= 1`` low by
+about ``2^(e-1)`` of the unscaled value, which is half an output step.
+Rounding removes this bias. What remains comes only from exact ties
+rounding up, ``2^-(e+1)`` of an output step.
 
 The exponent reported in ``out_tuser`` is ``E = 16 + e - s``, from 1
 to 23, so that a distribution value ``W(n, k)`` of the unscaled kernel
-is ``bin * 2^E`` to within the rounding above.
+is ``bin * 2^E`` to within the rounding of the feeder, the FFT and the
+bin itself. The bin's own error is within half a step of ``2^E`` in
+release 1.1 (less than one step at the hold at +32767) and less than
+one step, always downward, in release 1.0.
 
 Concentration score and window table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,6 +301,58 @@ to 63, then 0 to 31). Frame ``f + 2`` starts overwriting frame ``f``'s
 half 128 cycles after frame ``f``'s first write. The write reaches
 address 24 at offset 6 and the read reaches it at offset 56, so the read
 of frame ``f`` starts at most 14 cycles after frame ``f``'s last write.
+
+Output scaling
+~~~~~~~~~~~~~~
+
+The output packer of a lane scales one reorder word per cycle. Its real
+part is a bin of ``n1`` and goes to ``beat_low``, and its imaginary part
+is a bin of ``n2`` and goes to ``beat_high``, so each lane has two bin
+paths. In each path the registered 23-bit value ``v`` passes a
+three-level barrel shifter, controlled by the distribution's 3-bit
+exponent ``e``, and the 16-bit result is shifted into bits 127 to 112
+of the beat register. Eight bins fill a beat.
+
+Release 1.1 rounds behind the shifter, in the same cycle, with three
+small parts per path. Their cost is counted below in 2-input cells
+(AND2, OR2, XOR2, MUX2), with an inverted input counted as part of its
+gate. Here ``shifted`` is the shifter output, ``r`` the rounding bit and
+``c(i)`` the carry into bit ``i``, with ``c(0) = r``.
+
+=================  ======  ======  ==============================================
+part               ripple  prefix  logic
+=================  ======  ======  ==============================================
+rounding bit       7       7       ``r = v[e-1]``, an 8-to-1 mux on ``e`` over
+                                   ``v[6:0]`` and 0: six MUX2 and one AND2 for
+                                   the pair of 0 and ``v[0]``
+carries            15      32      ``c(i)`` for ``i`` from 1 to 15, the AND of
+                                   ``r`` and ``shifted[i-1:0]``, as an AND chain
+                                   or as a four-level Sklansky prefix of 16
+                                   inputs
+sum                16      16      ``shifted[i] ^ c(i)`` for bits 0 to 14, and
+                                   ``shifted[15] & ~c(15)`` for bit 15, which
+                                   also holds bit 15 at 0 on overflow
+hold at +32767     16      16      overflow ``c(15) & ~shifted[15]``, ORed into
+                                   bits 14 to 0
+total per path     54      71
+=================  ======  ======  ==============================================
+
+The carry ``c(15)`` is already the all-ones detect of
+``shifted[14:0]``, gated by ``r``, so detecting the overflow takes one
+cell. Holding +32767 still costs one OR2 per low bit, because the
+increment has cleared bits 14 to 0 by then and they must read as ones.
+The ripple form adds about 17 gate levels behind the shifter and the
+prefix form 6. Synthesis chooses between them by the slack of the path
+from the word register to the beat register.
+
+At ``LANES = 2`` the four bin paths need 216 cells in ripple form and
+284 in prefix form, about half a percent of the block. Because the
+exponent, the score and every port are unchanged, the change reaches only
+the next-state function of ``beat_low[127:112]`` and
+``beat_high[127:112]`` in each lane's packer, 32 registers per lane and
+64 in all. The rest of both beat registers only shifts and keeps its
+function. Release 1.1 adds these cells to the release 1.0 layout as a
+functional ECO.
 
 Flow control
 ------------
