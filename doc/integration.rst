@@ -15,11 +15,22 @@ the specification's macro power, so they are estimates.
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into
-``build/views/``, and ``make gds`` writes the GDS to
+``make views`` writes the hand-off views of release 1.0 from its final
+database into ``build/views/``, and ``make gds`` writes the GDS to
 ``build/layout/final.gds``. The small views are also kept under version
 control in ``views/``, and every whole sign-off run holds them equal to
 the ones it has just built.
+
+Release 1.1 rounds the output bins (Egress packets, in the interface
+guide) and is built as a functional ECO on the release 1.0 layout.
+``make eco-views`` writes its views into ``build/eco/views/``, with its
+GDS in ``build/eco/layout/final.gds``, and its small views are kept in
+``eco/views/``. The two releases have the same outline, pins, supply
+grid and clock tree, and their abstracts differ only in the obstructions
+over the rerouted wires, so you can swap one for the other without
+touching the chip's floorplan. Their timing models and constraints
+differ by a few picoseconds, so take the ones of the release that you
+place.
 
 ==============================  ==================================================
 file                            contents

@@ -83,3 +83,16 @@ min = 0.010
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.010
+
+# Hand-off views of release 1.1, kept in eco/views and rebuilt by make eco-views ahead of the whole run
+[[rebuilt]]
+committed = "eco/views/rid_imager.lef"
+built = "$build/eco/views/rid_imager.lef"
+
+[[rebuilt]]
+committed = "eco/views/rid_imager_*.lib"
+built = "$build/eco/views/rid_imager_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/*.sdc"
+built = "$build/eco/views/*.sdc"
