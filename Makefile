@@ -286,9 +286,10 @@ whole-signoff: gds
 		--out $(BUILD)/signoff/$(DESIGN) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(DESIGN).status
 
 # Build release 1.0 and then the ECO of release 1.1 from a clean checkout to GDS, and run each one's
-# whole sign-off, own checks and port slack check of its hand-off constraints, in that order, naming
-# whatever fails; SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv
-SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc
+# whole sign-off, own checks and port slack check of its hand-off constraints, in that order, then
+# each release's bench on the other's sources, naming whatever fails; SIGNOFF_FLAGS=--record writes
+# both runs' figures to runs/signoff.csv
+SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc eco-bench-cross
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1_1
 
 .NOTPARALLEL: signoff

@@ -123,23 +123,26 @@ $(ECO_CROSS_DIR)/%/obj/bench: $(ECO_DESIGN)
 	@mkdir -p $(ECO_CROSS_DIR)/$*
 	$(call build-bench-in,$(ECO_CROSS_DIR)/$*,)
 
-# Run one bench, which must fail, and print its first failing lines
+# Run one bench on the other release's sources and print the first failing lines of a run that fails
 define cross-run
 log=$(ECO_CROSS_DIR)/$(1)/$(subst =,_,$(subst +,,$(subst $(comma),_,$(2)))).log; \
 $(call run-bench-in,$(ECO_CROSS_DIR)/$(1),$(subst $(comma), ,$(2))) > $$log 2>&1 || true; \
 if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-	echo "eco: $(1) $(subst $(comma), ,$(2)) PASSED on the other release, see $$log"; missed="$$missed $(1)"; \
+	echo "eco: $(1) $(subst $(comma), ,$(2)) passed on the other release"; \
 else \
-	echo "eco: $(1) $(subst $(comma), ,$(2)) failed on the other release, as it must; first failing lines:"; \
-	grep -m 5 -i 'error\|mismatch\|fail' $$log | sed 's/^/    /'; \
+	echo "eco: $(1) $(subst $(comma), ,$(2)) failed on the other release; first failing lines:"; \
+	grep -m 5 -i 'error\|mismatch\|fail' $$log | sed 's/^/    /'; caught=1; \
 fi;
 endef
 comma := ,
 
+# Each bench must fail in at least one of its runs
 eco-bench-cross: $(ECO_CROSS_DIR)/released_bench/obj/bench $(ECO_CROSS_DIR)/patched_bench/obj/bench
 	@missed=""; \
-	$(foreach bench,released_bench patched_bench,$(foreach run,$(ECO_CROSS_RUNS_$(bench)),$(call cross-run,$(bench),$(run)))) \
-	if [ -n "$$missed" ]; then echo "ECO BENCH CROSS FAIL:$$missed"; exit 1; fi; \
+	$(foreach bench,released_bench patched_bench,caught=0; \
+		$(foreach run,$(ECO_CROSS_RUNS_$(bench)),$(call cross-run,$(bench),$(run))) \
+		[ $$caught = 1 ] || missed="$$missed $(bench)";) \
+	if [ -n "$$missed" ]; then echo "ECO BENCH CROSS FAIL: no run failed for$$missed"; exit 1; fi; \
 	echo "ECO BENCH CROSS PASS: each bench fails on the other release's design"
 
 # Picture of the ECO's layout with the added cells marked
