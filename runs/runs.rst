@@ -22,6 +22,7 @@ r10  worst paths at closing      timing reports      +27.4      0      +13.2    
 r11  one and three lanes         bench, synthesis    n/a        n/a    n/a        n/a       n/a             [5]
 r12  views of closing layout     views and checks    +27.4      0      +13.2      0         0               31,811
 r13  release 1.0, whole run      GDS, sign-off       +27.4      0      +13.2      0         0               31,811
+r14  rounding ECO (1.1)          ECO, sign-off       +32.3      0      +13.2      0 [6]     0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
@@ -29,6 +30,8 @@ r13  release 1.0, whole run      GDS, sign-off       +27.4      0      +13.2    
 [3] router shorts at the reorder memories' pins, fixed in r05.
 [4] on global routes, after repair.
 [5] cell counts only: 27,633 cells at one lane, 76,373 at three.
+[6] the incremental global route first left an overflow of 15 and cleared
+it in its rerouting passes.
 
 The placed design (flow through placement, as CI runs it) meets setup
 with +24.5 ps on ``core_clk`` and +340 ps on ``fab_clk`` at the slow

@@ -13,3 +13,17 @@ rid_imager,setup_slack_ns,0.027409
 rid_imager,synth_cells,51318
 rid_imager,timed_endpoints,51919
 rid_imager,wire_length_um,357751
+rid_imager_1_1,bench_core_cycles_per_distribution,16
+rid_imager_1_1,cell_area_um2,8863.91
+rid_imager_1_1,core_area_um2,30258.3
+rid_imager_1_1,die_area_um2,31811.3
+rid_imager_1_1,excepted_endpoints,2850
+rid_imager_1_1,exceptions,13
+rid_imager_1_1,hold_slack_ns,0.013188
+rid_imager_1_1,max_delays_ns,10.909
+rid_imager_1_1,period_ns,0.909
+rid_imager_1_1,power_mw,173.912
+rid_imager_1_1,setup_slack_ns,0.032338
+rid_imager_1_1,synth_cells,52255
+rid_imager_1_1,timed_endpoints,51919
+rid_imager_1_1,wire_length_um,362869
