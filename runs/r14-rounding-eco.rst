@@ -145,8 +145,9 @@ the other release's sources. The first failing lines::
    ERROR at 1052.736 ns (core cycle 1158, fab cycle 842): lane 0 packet 6:
      32 of 128 bins differ, first bin -32 of n1 (beat 0) expected 11661, got 11660
 
-The released bench's workload run passes on release 1.1, since no bin of
-its frames changes; its random runs fail. The target passes when each
+The released bench's workload run passes on release 1.1: its samples
+keep every FFT value below 2^15, so every exponent is 0 and nothing is
+rounded. Its windows run passes too; its other ten runs fail. The target passes when each
 bench fails in at least one run, and was seen to fail when given the
 workload run alone.
 

@@ -23,6 +23,7 @@ r11  one and three lanes         bench, synthesis    n/a        n/a    n/a      
 r12  views of closing layout     views and checks    +27.4      0      +13.2      0         0               31,811
 r13  release 1.0, whole run      GDS, sign-off       +27.4      0      +13.2      0         0               31,811
 r14  rounding ECO (1.1)          ECO, sign-off       +32.3      0      +13.2      0 [6]     0               31,811
+r15  release 1.1, whole runs     GDS, both releases  +32.3      0      +13.2      0 [6]     0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
