@@ -33,8 +33,9 @@ BENCH_FILES  := $(call read-design," ".join(f for p in design["bench"]["files"] 
 BENCH_RUNS   := $(call read-design," ".join(r.replace(" ", ",") for r in design["bench"]["plusargs"]))
 BENCH_PERIOD_NS := $(call read-design,design["clocks"][0]["period_ns"])
 BENCH_MODELS := $(wildcard sim/cells/*.sv) $(wildcard sim/macros/*.sv)
-FUNC_SDC     := constraints/func.sdc
-SDC_FILES    := $(wildcard constraints/*.sdc)
+CONSTRAINTS_DIR ?= constraints
+FUNC_SDC     := $(CONSTRAINTS_DIR)/func.sdc
+SDC_FILES    := $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 
 # Build folders and results
 SYNTH_DIR    := $(BUILD)/synth
@@ -49,6 +50,12 @@ DESIGN_FILE  ?= design.json
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
 PLACED_DEF     := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
+
+# Settings of a speed grade's flow, as OpenROAD flow variables; the releases have none
+FLOW_SETTINGS ?=
+ifneq ($(FLOW_SETTINGS),)
+include $(FLOW_SETTINGS)
+endif
 
 include tools/tools.mk
 
@@ -71,7 +78,7 @@ $(BUILD)/lib/%.lib:
 	@if [ -f $(KIT_LIBS)/$*.lib.gz ]; then gunzip -c $(KIT_LIBS)/$*.lib.gz > $@; else cp $(KIT_LIBS)/$*.lib $@; fi
 
 # Synthesis
-$(eval $(call stamp-rule,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),$(TOOL_VERSIONS) $(SYNTH_SETTINGS)))
+$(eval $(call stamp-rule,synth,design.json $(RTL_FILES) $(SDC_FILES) $(FLOW_SETTINGS) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),$(TOOL_VERSIONS) $(SYNTH_SETTINGS)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@echo "synthesis: $(words $(RTL_FILES)) files"
@@ -101,7 +108,8 @@ export LIB_FILES       := $(SLOW_LIBS)
 export FAST_LIB_FILES  := $(FAST_LIBS)
 export ADDITIONAL_LIBS := $(MACRO_LIBS)
 export SDC_FILE        := $(FUNC_SDC)
-export SHIFT_SDC_FILE  := constraints/shift.sdc
+export SHIFT_SDC_FILE  := $(CONSTRAINTS_DIR)/shift.sdc
+export CONSTRAINTS_DIR
 export SYNTH_NETLIST
 export RULES_DIR
 export RESULTS_DIR     := $(LAYOUT_DIR)
@@ -120,7 +128,7 @@ previous := $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUT_$(stage) := $(previous))$(eval previous := $(LAYOUT_DIR)/$(stage).odb))
 
 define layout-stage
-$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
+$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 $(RULES_DIR)/rules.tcl $(call stage-libs,$(1))
 	@echo "layout: $(1)"
 	@mkdir -p $(LAYOUT_DIR)/reports
@@ -165,7 +173,7 @@ worst-paths: $(PATHS_RUNS:%=$(PATHS_DIR)/%.txt)
 $(PATHS_DIR)/%.txt: scripts/worst_paths.tcl $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	@mkdir -p $(@D)
 	@echo "paths: $(call paths-word,1) mode, $(call paths-word,2) at $(call paths-word,3)"
-	PATHS_SDC=constraints/$(call paths-word,1).sdc PATHS_CHECK=$(call paths-word,2) PATHS_THROUGH='$(PATHS_THROUGH)' \
+	PATHS_SDC=$(CONSTRAINTS_DIR)/$(call paths-word,1).sdc PATHS_CHECK=$(call paths-word,2) PATHS_THROUGH='$(PATHS_THROUGH)' \
 	PATHS_LIBS='$(if $(filter SS,$(call paths-word,3)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)' \
 	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(PARASITICS_DIR)/$(call paths-word,3).spef \
 	PATHS_SUMMARY=$@ PATHS_REPORT=$(PATHS_DIR)/$*.rpt \
@@ -240,12 +248,15 @@ signoff-ci:
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# Floorplan and scan targets of the placed design and the flow's settings
+# Floorplan and scan targets of the placed design and the flow's settings, and the macro places
+# of an earlier release where FLOORPLAN_REFERENCE names its DEF
 CHECK_DEF ?= $(PLACED_DEF)
+FLOORPLAN_REFERENCE ?=
 
 check: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --flow flow
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --flow flow \
+		$(if $(FLOORPLAN_REFERENCE),--macros-from $(FLOORPLAN_REFERENCE))
 
 ci: synth place equivalence signoff-ci early check eco-signoff-ci
 

@@ -5,6 +5,7 @@ VIEW_CORNERS := SS FF
 VIEW_MODES   := func shift
 VIEW_MODELS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_SPEFS   := $(VIEWS_DIR)/$(DESIGN).spef
+MODEL_SDCS   := $(patsubst $(CONSTRAINTS_DIR)/%,$(VIEWS_DIR)/model/%,$(SDC_FILES))
 
 # Hand-off constraints of each mode and corner, which scripts/handoff_sdc.tcl writes into the views folder
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
@@ -35,7 +36,7 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF) scripts/extract_rc.tcl flow/via_resist
 # Timing model of one mode at one corner, each in a session of its own
 define view-model
 $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FINAL_ODB) flow/views.tcl $(VIEW_SPEFS) \
-		$(VIEWS_DIR)/model/$(1).sdc $(VIEWS_DIR)/model/common.sdc $(call corner-libs,$(2)) $(MACRO_LIBS) $(MODEL_HOOK)
+		$(MODEL_SDCS) $(call corner-libs,$(2)) $(MACRO_LIBS) $(MODEL_HOOK)
 	@echo "views: timing model of $(1) mode at $(2)"
 	@mkdir -p $(VIEWS_DIR)/logs
 	INPUT_DB=$$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEW_SPEFS) \
@@ -49,7 +50,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 HANDOFF_SPEF ?= $(VIEW_SPEFS)
 
 define view-sdc
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF) constraints/$(1).sdc constraints/common.sdc \
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF) $(SDC_FILES) \
 		scripts/handoff_sdc.tcl $(call corner-libs,$(2)) $(MACRO_LIBS)
 	@echo "views: constraints of $(1) mode at $(2)"
 	@mkdir -p $(VIEWS_DIR)/logs
@@ -59,7 +60,7 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view-sdc,$(mode),$(corner)))))
 
 # Constraints for the timing models, without the inputs' driving cell
-$(VIEWS_DIR)/model/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/model/%.sdc: $(CONSTRAINTS_DIR)/%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
@@ -91,12 +92,11 @@ corner-of = $(word 2,$(subst _, ,$(1)))
 
 # Compare one model, or all four and name those that fail
 $(MODEL_CHECKS:%=check-model-%): check-model-%: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEW_SPEFS) \
-		$(VIEWS_DIR)/model/func.sdc $(VIEWS_DIR)/model/shift.sdc $(VIEWS_DIR)/model/common.sdc $(SLOW_LIBS) $(FAST_LIBS) scripts/compare_models.tcl
+		$(MODEL_SDCS) $(SLOW_LIBS) $(FAST_LIBS) scripts/compare_models.tcl
 	@mkdir -p $(MODEL_CHECK_DIR)
 	$(call compare-model,$(call model-of,$*),$(call mode-of,$*),$(call corner-of,$*),$(MODEL_CHECK_DIR)/$*)
 
-check-models: $(VIEWS_DIR)/$(DESIGN).v $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS_DIR)/model/func.sdc $(VIEWS_DIR)/model/shift.sdc \
-		$(VIEWS_DIR)/model/common.sdc $(SLOW_LIBS) $(FAST_LIBS) scripts/compare_models.tcl
+check-models: $(VIEWS_DIR)/$(DESIGN).v $(VIEW_MODELS) $(VIEW_SPEFS) $(MODEL_SDCS) $(SLOW_LIBS) $(FAST_LIBS) scripts/compare_models.tcl
 	@mkdir -p $(MODEL_CHECK_DIR)
 	@failed=""; \
 	$(foreach check,$(MODEL_CHECKS),echo "check-models: $(check)"; \
@@ -106,8 +106,8 @@ check-models: $(VIEWS_DIR)/$(DESIGN).v $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS_DIR)
 	echo "MODELS PASS: $(MODEL_CHECKS)"
 
 # The comparison must refuse the functional model at SS with one setup arc moved
-check-models-fault: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_func_SS.lib $(VIEW_SPEFS) $(VIEWS_DIR)/model/func.sdc \
-		$(VIEWS_DIR)/model/common.sdc $(SLOW_LIBS) scripts/compare_models.tcl tests/cases/model_arc_altered.py
+check-models-fault: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_func_SS.lib $(VIEW_SPEFS) $(MODEL_SDCS) \
+		$(SLOW_LIBS) scripts/compare_models.tcl tests/cases/model_arc_altered.py
 	@mkdir -p $(MODEL_CHECK_DIR)
 	python3 tests/cases/model_arc_altered.py $(VIEWS_DIR)/$(DESIGN)_func_SS.lib $(MODEL_CHECK_DIR)/arc_altered.lib
 	@if ($(call compare-model,$(MODEL_CHECK_DIR)/arc_altered.lib,func,SS,$(MODEL_CHECK_DIR)/arc_altered)) > /dev/null; then \

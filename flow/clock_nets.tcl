@@ -140,9 +140,10 @@ proc inside_band {value bands margin} {
     return 0
 }
 
-# Tell whether every trunk pin of an instance stands clear of the strap bands
+# Tell whether every trunk pin of an instance stands clear of the strap bands,
+# and of the other cells' pins on its net
 proc trunk_pins_clear {inst} {
-    global trunk_net across_bands along_bands trunk_margin
+    global trunk_net across_bands along_bands trunk_margin trunk_pin_gap
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![info exists trunk_net([$net getName])]} {
@@ -153,6 +154,18 @@ proc trunk_pins_clear {inst} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[inside_band $y $across_bands $trunk_margin] || [inside_band $x $along_bands $trunk_margin]} {
             return 0
+        }
+
+        # Keep pins of one trunk apart, since the router joins close ones by a jog below M6
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            set other_box [$other getBBox]
+            set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+            if {$distance < $trunk_pin_gap} {
+                return 0
+            }
         }
     }
     return 1
@@ -172,13 +185,15 @@ proc overlaps_taken {row_y left right} {
 }
 
 # Move the cells on trunk nets to nearby sites whose trunk pins lie a margin
-# clear of the strap bands of both layers; return the moved cells, left FIRM
-proc clear_trunk_pins {across_layer across_gap along_layer along_gap margin} {
-    global trunk_net across_bands along_bands trunk_margin taken
+# clear of the strap bands of both layers and a gap from each other; return
+# the moved cells, left FIRM
+proc clear_trunk_pins {across_layer across_gap along_layer along_gap margin {pin_gap 0}} {
+    global trunk_net across_bands along_bands trunk_margin trunk_pin_gap taken
     set block [ord::get_db_block]
     set across_bands [strap_bands $across_layer $across_gap]
     set along_bands [strap_bands $along_layer $along_gap]
     set trunk_margin $margin
+    set trunk_pin_gap $pin_gap
     array unset trunk_net
     foreach net [clock_trunk_nets] {
         set trunk_net([$net getName]) 1

@@ -48,13 +48,16 @@ repair_timing -hold -hold_margin 10
 
 # Move the tree's cells where their trunk pins stand clear of the M5 and M6
 # strap pairs, since a trunk wire can't land beside a strap at double spacing
-# and would reach its pin over a long jog below M6
+# and would reach its pin over a long jog below M6. Where the settings give
+# CTS_TRUNK_PIN_GAP, pins of one trunk closer than that are moved apart too,
+# since the router can join them below M6.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
 array set trunk_spacing $rule_trunk_spacing
 set m6_gap [expr {round($trunk_spacing(M6) * $dbu) + [[$tech findLayer M6] getWidth] / 2}]
 set m5_gap [expr {[[$tech findLayer M5] getSpacing] + [[$tech findLayer M5] getWidth] / 2}]
-set moved [clear_trunk_pins M6 $m6_gap M5 $m5_gap [expr {round(0.1 * $dbu)}]]
+set pin_gap [expr {[info exists env(CTS_TRUNK_PIN_GAP)] ? round($env(CTS_TRUNK_PIN_GAP) * $dbu) : 0}]
+set moved [clear_trunk_pins M6 $m6_gap M5 $m5_gap [expr {round(0.1 * $dbu)}] $pin_gap]
 detailed_placement
 foreach inst $moved {
     $inst setPlacementStatus PLACED

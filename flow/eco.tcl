@@ -101,6 +101,13 @@ foreach mode {func shift} {
     repair_design
     repair_timing -hold -hold_margin 13 -hold_missed_only
 }
+
+# Repair the limits of the test-mode net too, which both modes hold constant and so leave out
+set_mode shift
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 1 [get_ports scan_mode]
+
 set_mode func
 repair_timing -setup -setup_margin 0
 

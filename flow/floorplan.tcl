@@ -39,6 +39,18 @@ set core_height [expr {$rows * $row_height}]
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Keep an outline from an earlier release where one is given, so that the chip takes either
+if {[info exists env(DIE_AREA)] && $env(DIE_AREA) ne ""} {
+    lassign $env(DIE_AREA) die_x0 die_y0 die_width die_height
+    lassign $env(CORE_AREA) margin core_y0 core_x1 core_y1
+    set core_width [expr {$core_x1 - $margin}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    if {$die_x0 != 0 || $die_y0 != 0 || abs($core_y0 - $margin) > 1e-6 || abs($die_width - $core_x1 - $margin) > 1e-6} {
+        puts "Floorplan: the kept outline must start at the origin with an even margin"
+        exit 1
+    }
+}
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \

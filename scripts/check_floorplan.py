@@ -143,6 +143,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--flow", required=True, help="folder of the layout scripts")
+    parser.add_argument("--macros-from", help="DEF of an earlier release whose macro places and orientations must stay")
     options = parser.parse_args()
 
     print(f"check: reading {options.def_file}")
@@ -200,6 +201,18 @@ def main():
         if behind > MACRO_PINS_BEHIND * len(votes[name]):
             wrong.append(f"{name} faces {'west' if facing_west else 'east'}, but the logic of {behind} of its {len(votes[name])} pins lies behind it")
     found.check("macro orientation", not wrong and macros, f"{len(macros)} macros, R0 or MY, pins facing their logic" + (": " + "; ".join(wrong[:4]) if wrong else ""))
+
+    # Macro places of the earlier release, where the outline is shared with it
+    if options.macros_from:
+        print(f"check: reading {options.macros_from}")
+        earlier = read_def(options.macros_from)
+        kept = {name: component for name, component in earlier["components"].items()
+                if masters.get(component[0], [0, 0, {}, {}, False])[4]}
+        moved = [f"{name} at {design['components'][name][1:]} against {kept[name][1:]}" if name in kept else f"{name} is new"
+                 for name in sorted(macros) if design["components"][name] != kept.get(name)]
+        moved += [f"{name} is gone" for name in sorted(set(kept) - set(macros))]
+        found.check("macro places", kept and not moved and earlier["dbu"] == dbu,
+                    f"{len(kept)} macros at the places and orientations of the earlier release" + (": " + "; ".join(moved[:4]) if moved else ""))
 
     # Keep-outs: no row and no cell under a macro
     with open(os.path.join(options.flow, "macros.tcl")) as script:

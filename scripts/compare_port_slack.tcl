@@ -84,11 +84,11 @@ foreach mode $modes {
         } else {
             set handoff $env(HANDOFF_DIR)/${design}_${mode}_$corner.sdc
         }
-        puts "Port slack: $mode at $corner, constraints/$mode.sdc against $handoff"
+        puts "Port slack: $mode at $corner, $env(CONSTRAINTS_DIR)/$mode.sdc against $handoff"
 
         # Time both constraint files side by side, each within 30 minutes
         set sessions {}
-        foreach {kind sdc} [list signoff constraints/$mode.sdc handoff $handoff] {
+        foreach {kind sdc} [list signoff $env(CONSTRAINTS_DIR)/$mode.sdc handoff $handoff] {
             set stem $folder/${mode}_${corner}_$kind
             file delete $stem.tsv
             set env(PORT_SLACK_TABLE) $stem.tsv

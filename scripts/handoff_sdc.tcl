@@ -4,7 +4,7 @@ set design $env(DESIGN_NAME)
 set mode $env(HANDOFF_MODE)
 set corner $env(HANDOFF_CORNER)
 set folder $env(HANDOFF_DIR)
-set source_sdc constraints/$mode.sdc
+set source_sdc $env(CONSTRAINTS_DIR)/$mode.sdc
 puts "Hand-off SDC: $mode mode at $corner"
 
 # Read the routed design at one corner
@@ -93,6 +93,9 @@ while {[llength $text]} {
         dict set clock_of $name $clock
     } elseif {[regexp {^set (\w+) (\[get_\w+ .*\])$} $line -> name objects]} {
         dict set objects_of $name $objects
+    } elseif {[regexp {^set (\w+) (-?[0-9]+(?:\.[0-9]+)?)$} $line -> name value]} {
+        # Write periods and budgets as their values
+        dict set objects_of $name $value
     } elseif {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> command name side budget objects]} {
         set clock [dict get $clock_of $name]
         set pin [lindex [dict keys [dict get $references $clock]] 0]
@@ -102,7 +105,7 @@ while {[llength $text]} {
     }
 }
 
-# Put the port groups in place of their variables, longest name first
+# Put the port groups and values in place of their variables, longest name first
 set groups {}
 foreach name [lsort -decreasing [dict keys $objects_of]] {
     lappend groups "\$$name" [dict get $objects_of $name]
