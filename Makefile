@@ -323,3 +323,4 @@ signoff:
 include views.mk
 include lanes.mk
 include eco.mk
+include grade.mk

@@ -1,0 +1,8 @@
+# Flow settings of the 1.2 GHz grade
+
+# Floorplan: release 1.0's die and core, in um
+export DIE_AREA  := 0 0 146.178 217.62
+export CORE_AREA := 2.16 2.16 144.018 215.46
+
+# Clock tree: trunk pins of one net at least 2 um apart, since the router joined two closer ones by a jog on M2
+export CTS_TRUNK_PIN_GAP := 2.0
