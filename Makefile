@@ -128,7 +128,7 @@ previous := $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUT_$(stage) := $(previous))$(eval previous := $(LAYOUT_DIR)/$(stage).odb))
 
 define layout-stage
-$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
+$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 $(RULES_DIR)/rules.tcl $(call stage-libs,$(1))
 	@echo "layout: $(1)"
 	@mkdir -p $(LAYOUT_DIR)/reports
@@ -258,7 +258,13 @@ check: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --flow flow \
 		$(if $(FLOORPLAN_REFERENCE),--macros-from $(FLOORPLAN_REFERENCE))
 
-ci: synth place equivalence signoff-ci early check eco-signoff-ci
+# Model test of release 1.0, in a folder of its own
+.PHONY: model-test
+
+model-test:
+	BUILD_DIR=$(abspath $(BUILD)/model_test) tests/model/run.sh
+
+ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test grade-signoff-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib \
@@ -296,12 +302,14 @@ whole-signoff: gds
 	flock build/.signoff.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(DESIGN) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(DESIGN).status
 
-# Build release 1.0 and then the ECO of release 1.1 from a clean checkout to GDS, and run each one's
-# whole sign-off, own checks and port slack check of its hand-off constraints, in that order, then
-# each release's bench on the other's sources, naming whatever fails; SIGNOFF_FLAGS=--record writes
-# both runs' figures to runs/signoff.csv
-SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc eco-bench-cross
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1_1
+# Build release 1.0, the ECO of release 1.1 and the 1.2 GHz grade from a clean checkout to GDS, and
+# run each one's whole sign-off, own checks and port slack check of its hand-off constraints, in that
+# order, then each release's bench on the other's sources, both model tests, release 1.1's except
+# list and the released DEFs against their sums, naming whatever fails; SIGNOFF_FLAGS=--record
+# writes every run's figures to runs/signoff.csv
+SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc eco-bench-cross \
+	grade-whole-signoff grade-checks grade-check-sdc model-test eco-model-test eco-except-check release-defs
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1_1 $(GRADE_NAME)
 
 .NOTPARALLEL: signoff
 signoff:
@@ -324,3 +332,12 @@ include views.mk
 include lanes.mk
 include eco.mk
 include grade.mk
+
+# The final DEFs of releases 1.0 and 1.1, which make must rebuild byte for byte
+RELEASE_SUMS := runs/release-defs.sha256
+
+.PHONY: release-defs
+
+release-defs: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
+	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(RELEASE_SUMS) \
+		|| { echo "RELEASE DEFS DIFFER from $(RELEASE_SUMS)"; exit 1; }

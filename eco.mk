@@ -1,8 +1,12 @@
 # Release 1.1: rounded output bins, as a functional ECO on the release 1.0 database
 
+# The model test's patch is applied to a copy of its own, so that a change to the test leaves the
+# ECO's synthesis and layout alone
+ECO_TEST_PATCH := eco/model_test.patch
+
 ECO_DIR       := $(BUILD)/eco
 ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   := $(filter-out $(ECO_TEST_PATCH),$(sort $(wildcard eco/*.patch)))
 ECO_COPIED    := design.json $(RTL_FILES) $(BENCH_FILES)
 ECO_DESIGN    := $(ECO_SRC)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -107,31 +111,49 @@ eco-signoff-ci: $(ECO_DESIGN)
 	signoff run signoff/$(DESIGN)_1_1.toml -D build=$(BUILD) -j $(THREADS) --only design,bench --out $(BUILD)/signoff/eco-ci
 
 # Each release's bench must fail on the other release's design: the released bench on the ECO's
-# sources, and the patched bench on the released sources. Both benches are built as sign-off builds them.
+# sources, and the patched bench on the released sources. Both are built from the sign-off build's
+# command without C++ optimization, because the patched bench takes half an hour to compile with it.
 ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_CROSS_DIR   := $(ECO_DIR)/cross
 ECO_CROSS_RUNS_released_bench := +test=workload +test=random,+seed=3
 ECO_CROSS_RUNS_patched_bench  := +test=rounding,+seed=1 +test=random,+seed=3
 
+# Sources of each cross bench
+ECO_CROSS_RTL_released_bench   = $(ECO_RTL_FILES)
+ECO_CROSS_BENCH_released_bench = $(BENCH_FILES)
+ECO_CROSS_RTL_patched_bench    = $(RTL_FILES)
+ECO_CROSS_BENCH_patched_bench  = $(ECO_BENCH_FILES)
+
 .PHONY: eco-bench-cross
 
-$(ECO_CROSS_DIR)/released_bench/obj/bench: RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_CROSS_DIR)/patched_bench/obj/bench: BENCH_FILES := $(ECO_BENCH_FILES)
+# The patched copy's files come with its design file
+$(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_DESIGN) ;
 
-$(ECO_CROSS_DIR)/%/obj/bench: $(ECO_DESIGN)
-	@echo "eco: building the $(subst _, ,$*) on the other release's sources"
-	@mkdir -p $(ECO_CROSS_DIR)/$*
-	$(call build-bench-in,$(ECO_CROSS_DIR)/$*,)
+# Build one cross bench again whenever the content of a file that it compiles changes
+define cross-bench
+$(eval $(call stamp-rule,eco_cross_$(1),$(BENCH_MODELS) $(ECO_CROSS_RTL_$(1)) $(ECO_CROSS_BENCH_$(1)) tools/tools.mk,$(TOOL_VERSIONS)))
+$(ECO_CROSS_DIR)/$(1)/obj/bench: RTL_FILES := $(ECO_CROSS_RTL_$(1))
+$(ECO_CROSS_DIR)/$(1)/obj/bench: BENCH_FILES := $(ECO_CROSS_BENCH_$(1))
+$(ECO_CROSS_DIR)/$(1)/obj/bench: $(STAMPS)/eco_cross_$(1).sha256
+	@echo "eco: building the $(subst _, ,$(1)) on the other release's sources"
+	@mkdir -p $(ECO_CROSS_DIR)/$(1)
+	@start=$$$$SECONDS; $$(call build-bench-quick-in,$(ECO_CROSS_DIR)/$(1)); \
+		echo "eco: built the $(subst _, ,$(1)) in $$$$((SECONDS - start)) s"
+endef
+$(foreach bench,released_bench patched_bench,$(eval $(call cross-bench,$(bench))))
 
-# Run one bench on the other release's sources and print the first failing lines of a run that fails
+# Run one bench on the other release's sources and print the first errors of a run that fails.
+# Only the bench's own errors count, so that a run that crashes catches nothing.
 define cross-run
 log=$(ECO_CROSS_DIR)/$(1)/$(subst =,_,$(subst +,,$(subst $(comma),_,$(2)))).log; \
 $(call run-bench-in,$(ECO_CROSS_DIR)/$(1),$(subst $(comma), ,$(2))) > $$log 2>&1 || true; \
 if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	echo "eco: $(1) $(subst $(comma), ,$(2)) passed on the other release"; \
+elif grep -q '^ERROR at' $$log; then \
+	echo "eco: $(1) $(subst $(comma), ,$(2)) failed on the other release; first errors:"; \
+	grep -m 5 '^ERROR at' $$log | sed 's/^/    /'; caught=1; \
 else \
-	echo "eco: $(1) $(subst $(comma), ,$(2)) failed on the other release; first failing lines:"; \
-	grep -m 5 -i 'error\|mismatch\|fail' $$log | sed 's/^/    /'; caught=1; \
+	echo "eco: $(1) $(subst $(comma), ,$(2)) ended without an error of the bench, see $$log"; \
 fi;
 endef
 comma := ,
@@ -144,6 +166,39 @@ eco-bench-cross: $(ECO_CROSS_DIR)/released_bench/obj/bench $(ECO_CROSS_DIR)/patc
 		[ $$caught = 1 ] || missed="$$missed $(bench)";) \
 	if [ -n "$$missed" ]; then echo "ECO BENCH CROSS FAIL: no run failed for$$missed"; exit 1; fi; \
 	echo "ECO BENCH CROSS PASS: each bench fails on the other release's design"
+
+# Model test of release 1.1: the released one with eco/model_test.patch, which expects rounded bins,
+# run from a copy beside release 1.1's model
+MODEL_FILE       := $(call read-design,design["model"])
+MODEL_TEST_FILES := $(wildcard tests/model/*)
+ECO_MODEL_FILE   := $(ECO_SRC)/$(MODEL_FILE)
+ECO_MODEL_TEST   := $(ECO_DIR)/model_test
+
+.PHONY: eco-model-test
+
+eco-model-test: $(ECO_DESIGN)
+	@echo "eco: copying the model test beside $(ECO_MODEL_FILE) and patching it with $(notdir $(ECO_TEST_PATCH))"
+	@rm -rf $(ECO_MODEL_TEST)/src && mkdir -p $(ECO_MODEL_TEST)/src/$(dir $(MODEL_FILE))
+	@cp --parents $(MODEL_TEST_FILES) $(ECO_MODEL_TEST)/src/
+	@cp $(ECO_MODEL_FILE) $(ECO_MODEL_TEST)/src/$(MODEL_FILE)
+	patch -s -p1 -d $(ECO_MODEL_TEST)/src < $(ECO_TEST_PATCH)
+	BUILD_DIR=$(abspath $(ECO_MODEL_TEST)/build) $(ECO_MODEL_TEST)/src/tests/model/run.sh
+
+# Release 1.1's [frozen] except list: the cells that the ECO stage's report gives as removed.
+# make eco-except writes it into the configuration, and eco-except-check fails when they differ.
+ECO_CONFIG     := signoff/$(DESIGN)_1_1.toml
+ECO_EXCEPT_DIR := $(ECO_DIR)/except
+
+.PHONY: eco-except eco-except-check
+
+$(ECO_REPORTS)/rounding_cells.txt: $(ECO_LAYOUT)/rounding.odb ;
+
+eco-except: $(ECO_REPORTS)/rounding_cells.txt
+	python3 eco/frozen_except.py --report $< --config $(ECO_CONFIG) --out $(ECO_CONFIG)
+
+eco-except-check: $(ECO_REPORTS)/rounding_cells.txt
+	@mkdir -p $(ECO_EXCEPT_DIR)
+	python3 eco/frozen_except.py --report $< --config $(ECO_CONFIG) --out $(ECO_EXCEPT_DIR)/$(notdir $(ECO_CONFIG)) --check
 
 # Picture of the ECO's layout with the added cells marked
 eco-picture: $(ECO_LAYOUT)/final.def

@@ -15,8 +15,11 @@ gds = "$build/eco/layout/final.gds"
 [frozen]
 start = "$build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The old cones' gates that the new cones leave without a load, as the ECO stage lists
-# them in its report rounding_cells.txt: the release's shifters, enable multiplexers and buffers
+# The old cones' gates that the new cones leave without a load: the release's shifters, enable
+# multiplexers and buffers. eco/frozen_except.py writes the list between the markers from the cells
+# that the ECO stage's report rounding_cells.txt gives as removed (make eco-except), and
+# make eco-except-check fails when the two differ.
+# begin except list
 except = [
     "_062227_", "_062278_", "_062279_", "_063763_", "_063764_", "_063765_", "_063766_", "_063767_",
     "_063768_", "_063769_", "_063770_", "_063771_", "_063772_", "_063773_", "_063774_", "_063775_",
@@ -55,6 +58,7 @@ except = [
     "_093528_", "_093529_", "_093790_", "rebuffer1021", "rebuffer1054", "rebuffer1064", "rebuffer3262", "rebuffer3263",
     "rebuffer3587", "rebuffer3818", "rebuffer3843", "rebuffer3844", "rebuffer971", "rebuffer992",
 ]
+# end except list
 reason = "the ECO sweeps the gates of the changed registers' old cones once nothing reads them"
 
 # Targets of the ECO

@@ -3,14 +3,16 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/M/model
+build=${BUILD_DIR:-$root/build/M/model}
 seed=${1:-1}
 trials=${2:-200}
 mkdir -p "$build"
 cd "$root"
 
+# Build without C++ optimization, because compiling takes most of the test's time
 echo "model test: building in $build"
 verilator --binary --timing -j 4 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+    -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
     --top rid_model_tb --Mdir "$build" -f tests/model/files.f > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"
     exit 1
