@@ -20,15 +20,13 @@ grade-make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONSTRAINTS_DIR=$
 	FLOORPLAN_REFERENCE=$(LAYOUT_DIR)/final.def PARASITICS_DIR=$(BUILD)/signoff/$(GRADE_NAME)/parasitics
 
 GRADE_TARGETS := synth place floorplan cts route eco gds picture clocks equivalence bench fourstate check checks \
-	views views-commit views-sums check-sdc worst-paths rules-count scan-shift vt
+	views views-commit views-sums check-sdc worst-paths rules-count scan-shift vt bench-lanes1 bench-lanes3 synth-lanes1 synth-lanes3
 
 .PHONY: $(GRADE_TARGETS:%=grade-%) grade-whole-signoff grade-signoff-ci
 
-$(GRADE_TARGETS:%=grade-%): grade-%: $(GRADE_DESIGN)
+# Release 1.0's final DEF gives the pins and the macro places that the grade keeps
+$(GRADE_TARGETS:%=grade-%): grade-%: $(GRADE_DESIGN) $(LAYOUT_DIR)/final.def
 	$(grade-make) $*
-
-# The floorplan check holds the macros to release 1.0's places
-grade-check grade-checks: $(LAYOUT_DIR)/final.def
 
 # Whole sign-off of the grade's configuration
 grade-whole-signoff: $(GRADE_DESIGN)

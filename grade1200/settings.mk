@@ -6,3 +6,6 @@ export CORE_AREA := 2.16 2.16 144.018 215.46
 
 # Clock tree: trunk pins of one net at least 2 um apart, since the router joined two closer ones by a jog on M2
 export CTS_TRUNK_PIN_GAP := 2.0
+
+# Pins: release 1.0's, copied from its final DEF
+export PINS_DEF = $(FLOORPLAN_REFERENCE)

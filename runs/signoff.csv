@@ -13,6 +13,20 @@ rid_imager,setup_slack_ns,0.027409
 rid_imager,synth_cells,51318
 rid_imager,timed_endpoints,51919
 rid_imager,wire_length_um,357751
+rid_imager_1200,bench_core_cycles_per_distribution,16
+rid_imager_1200,cell_area_um2,8993.51
+rid_imager_1200,core_area_um2,30258.3
+rid_imager_1200,die_area_um2,31811.3
+rid_imager_1200,excepted_endpoints,2850
+rid_imager_1200,exceptions,13
+rid_imager_1200,hold_slack_ns,0.013072
+rid_imager_1200,max_delays_ns,10.833
+rid_imager_1200,period_ns,0.833
+rid_imager_1200,power_mw,189.847
+rid_imager_1200,setup_slack_ns,0.023861
+rid_imager_1200,synth_cells,53542
+rid_imager_1200,timed_endpoints,51919
+rid_imager_1200,wire_length_um,363907
 rid_imager_1_1,bench_core_cycles_per_distribution,16
 rid_imager_1_1,cell_area_um2,8863.91
 rid_imager_1_1,core_area_um2,30258.3
