@@ -64,11 +64,12 @@ build-bench = $(call build-bench-in,$(BENCH_DIR),)
 # Build it without C++ optimization into folder $(1), for short runs (the later -MAKEFLAGS wins).
 # Release 1.1's bench compiles to one coroutine of about a million lines, which takes half an hour
 # at -O1 and three minutes at -O0, and the split options leave a coroutine whole.
-build-bench-quick-in = $(call build-bench-in,$(1),-MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0')
+BENCH_QUICK_FLAGS := -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
+build-bench-quick-in = $(call build-bench-in,$(1),$(BENCH_QUICK_FLAGS))
 
-# Build it with LANES = $(1) into folder $(2). BENCH_SETS_LANES lets the bench
-# hand its LANES to the block, which the sign-off build never does.
-build-bench-lanes = $(call build-bench-in,$(2),-GLANES=$(1) +define+BENCH_SETS_LANES)
+# Build it with LANES = $(1) into folder $(2), without C++ optimization. BENCH_SETS_LANES
+# lets the bench hand its LANES to the block, which the sign-off build never does.
+build-bench-lanes = $(call build-bench-in,$(2),-GLANES=$(1) +define+BENCH_SETS_LANES $(BENCH_QUICK_FLAGS))
 
 # Run the testbench of folder $(1) once, with the plusargs $(2)
 define run-bench-in
