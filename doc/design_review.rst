@@ -6,6 +6,8 @@ it and had only the requirements and the plan. Each finding below gives
 the case that fails, its severity, the fix that the specification now
 carries and the test or run that covers it. A second round of cases,
 found by reading the plan and the requirements, follows as R1 to R6.
+The plan of release 1.2, the 1.2 GHz speed grade, was reviewed in the
+same way before its implementation, and its cases follow as S1 to S5.
 Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -144,3 +146,59 @@ Bench runs are named by their ``+test`` argument.
        occupied.
      - rule counter on the routed block: clock count 0 (runs r05
        and r07)
+   * - S1
+     - At 833 ps the released settings hold chains 0 to 6 to 590 ps and
+       bind both modes to constraint files with a 909 ps period. A
+       542 ps budget on those chains fails the settings' 590 ps entry,
+       590 ps leaves only 216 ps inside the block (71% outside), and
+       editing the shared files would change the released views.
+     - medium
+     - The grade has its own design description, flow settings and
+       constraint files of both modes, with the period set once: 833 ps
+       on ``core_clk``, the Gray pointers, the slot headers and the
+       resets, 542 ps on the ``in_`` ports and the ``core_clk`` chains,
+       and 560 ps on the ``fab_clk`` chain and the ``out_`` ports. The
+       released files stay as they are.
+     - the grade's sign-off constraint and slack checks (run r16), the
+       views of releases 1.0 and 1.1 rebuilt equal to the kept ones
+       (run r17)
+   * - S2
+     - At 833 ps three lanes need 48 beats per 64 core cycles, 112.5%
+       of the 800 MHz egress bus, so the three-lane ceiling is 12.0
+       core cycles per distribution, not 11.0.
+     - medium
+     - The specification gives the grade's three-lane ceiling and
+       states that the grade raises throughput only at one and two
+       lanes.
+     - ``make grade-bench-lanes3``: ``workload`` at 12.00 core cycles
+       per distribution
+   * - S3
+     - Release 1.0 started at 51.9%. The rounding adds about 30 um2 of
+       cells and synthesis at 833 ps adds more, so the grade starts
+       above 52%, which the floorplan check's window of 52 to 70% would
+       not show.
+     - low
+     - The start is measured and recorded against the 52% that sized
+       the outline, and the outline stays the binding target. The first
+       synthesis at 833 ps starts at 52.4%: 7,700.1 um2 of cells and
+       8,168.3 um2 of macros in a core of 30,258.3 um2.
+     - the grade's first synthesis and floorplan (run r16)
+   * - S4
+     - At 1.2 GHz the 16 macros on ``core_clk`` draw about 9% more than
+       the 5 and 2 mW that the drop analysis counts.
+     - low
+     - The grade's limits count 5.5 mW for each ``fakeram_256x128`` and
+       2.2 mW for each smaller macro.
+     - the grade's ir check in sign-off (run r16)
+   * - S5
+     - The slot margin of finding 5 counted the reorder bound's 14
+       cycles, which a stalled lane never uses. By the plan's own
+       figures the margin at 833 ps would be half a cycle.
+     - low
+     - The margin is derived from the RTL's events: the lane asks at
+       cycle 9 of frame ``f``'s read, the slot is free at 124 to 127,
+       and frame ``f + 2`` asks at 137. That leaves 10 to 13 cycles at
+       833 ps and 15 to 18 at 909 ps.
+     - the sign-off's bench check of the grade at 0.833 ns: ``workload``
+       16.00 core cycles per distribution, both ``backpressure`` runs
+       pass (run r16)

@@ -8,29 +8,40 @@ towards the fabric. This page gives what you need to place, connect,
 supply, time and test it.
 
 Measured figures come from run r13, the whole sign-off of a clean
-checkout of commit 1984d97 (release 1.0), and each stands once in a table with its run.
+checkout of commit 1984d97 (release 1.0), and those of release 1.2 from
+run r16, its own layout. Each stands once in a table with its run.
 Figures marked [est.] rest on the memories' typical-only Liberty and on
 the specification's macro power, so they are estimates.
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.0 from its final
-database into ``build/views/``, and ``make gds`` writes the GDS to
-``build/layout/final.gds``. The small views are also kept under version
-control in ``views/``, and every whole sign-off run holds them equal to
-the ones it has just built.
+Each release has its own hand-off views. The small views are kept under
+version control, and every whole sign-off run holds them equal to the
+ones it has just built. Release 1.1 rounds the output bins (Egress
+packets, in the interface guide) and is built as a functional ECO on the
+release 1.0 layout. Release 1.2 is release 1.1's function with
+``core_clk`` at 833 ps, synthesized and laid out again.
 
-Release 1.1 rounds the output bins (Egress packets, in the interface
-guide) and is built as a functional ECO on the release 1.0 layout.
-``make eco-views`` writes its views into ``build/eco/views/``, with its
-GDS in ``build/eco/layout/final.gds``, and its small views are kept in
-``eco/views/``. The two releases have the same outline, pins, supply
-grid and clock tree, and their abstracts differ only in the obstructions
-over the rerouted wires, so you can swap one for the other without
-touching the chip's floorplan. Their timing models and constraints
-differ by a few picoseconds, so take the ones of the release that you
-place.
+=======  ====================  ==================================  ==================================
+release  small views kept in   views, built into                   GDS, built into
+=======  ====================  ==================================  ==================================
+1.0      ``views/``            ``make views``,                     ``make gds``,
+                               ``build/views/``                    ``build/layout/final.gds``
+1.1      ``eco/views/``        ``make eco-views``,                 ``make eco-gds``,
+                               ``build/eco/views/``                ``build/eco/layout/final.gds``
+1.2      ``grade1200/views/``  ``make grade-views``,               ``make grade-gds``,
+                               ``build/grade1200/views/``          ``build/grade1200/layout/final.gds``
+=======  ====================  ==================================  ==================================
+
+All three releases have one footprint: the outline of 146.178 x 217.62
+um, and release 1.0's pin positions and macro places. The chip can
+therefore take either speed grade in the same place, without a change
+to its floorplan. Release 1.1's abstract
+differs from release 1.0's only in the obstructions over the rerouted
+wires. Release 1.2 has its own cells, wires and clock tree, so its
+obstructions, timing models and constraints are its own. Take the views
+of the release that you place. Every release writes the same files:
 
 ==============================  ==================================================
 file                            contents
@@ -127,7 +138,8 @@ and ``fab_clk`` at 1,250 ps) at the typical corner in functional mode. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. For each memory the analysis adds the specification's figure (5
 mW for each ``fakeram_256x128`` and 2 mW for each smaller macro, 48.0 mW in
-all) to what its Liberty gives.
+all) to what its Liberty gives. Release 1.2 is analysed in the same way
+with ``core_clk`` at 833 ps, and it counts 5.5 and 2.2 mW, 52.8 mW in all.
 
 =============================================  ========================  ===
 figure                                         value                     run
@@ -140,6 +152,9 @@ clock tree                                     6.5 mW                    r13
 leakage, part of the groups above              2.4 mW                    r13
 static drop on VDD, with ideal M9 pins         1.12% (7.8 mV) [est.]     r13
 static drop on VSS, with ideal M9 pins         1.62% (11.3 mV) [est.]    r13
+total power, release 1.2                       189.8 mW [est.]           r16
+static drop on VDD, release 1.2                1.22% (8.6 mV) [est.]     r16
+static drop on VSS, release 1.2                1.76% (12.3 mV) [est.]    r16
 =============================================  ========================  ===
 
 The worst drop lies at the memories (the FFT delay line of lane 0 on VDD,
@@ -198,37 +213,44 @@ pin to the block's registers. The registers at the ports were held within
 5% of the clock period of this mean. The spread is the delay to the
 earliest and the latest clock pin at the slow corner.
 
-===========  =====================  =====================  =====================  ===
-clock        mean arrival, SS       mean arrival, FF       spread, SS             run
-===========  =====================  =====================  =====================  ===
-core_clk     241.0 ps               140.6 ps               234.0 to 249.3 ps      r13
-fab_clk      89.1 ps                51.3 ps                87.1 to 91.2 ps        r13
-===========  =====================  =====================  =====================  ===
+=======  ===========  =================  =================  ==================  ===
+release  clock        mean arrival, SS   mean arrival, FF   spread, SS          run
+=======  ===========  =================  =================  ==================  ===
+1.0      core_clk     241.0 ps           140.6 ps           234.0 to 249.3 ps   r13
+1.0      fab_clk      89.1 ps            51.3 ps            87.1 to 91.2 ps     r13
+1.2      core_clk     240.4 ps           141.6 ps           234.9 to 248.0 ps   r16
+1.2      fab_clk      88.0 ps            50.8 ps            86.0 to 90.2 ps     r16
+=======  ===========  =================  =================  ==================  ===
 
 Every budget is the time outside the block, counted from the mean clock
 arrival at the block's registers and not from the clock pin. At the slow
 corner, for example, ``in_data`` must be valid at its pin no later than
-590 ps after the edge reaches the block's registers, which is that much
-plus the ``core_clk`` arrival above after the edge reaches the ``core_clk``
-pin. The hold side of every budget is zero, so an input must keep its
-value at the pin until the edge reaches the block's registers, and an
-output may change at its pin from that moment on. The block's share
+590 ps (542 ps in release 1.2) after the edge reaches the block's
+registers, which is that much plus the ``core_clk`` arrival above after
+the edge reaches the ``core_clk`` pin. The hold side of every budget is
+zero, so an input must keep its value at the pin until the edge reaches
+the block's registers, and an output may change at its pin from that
+moment on. The block's share
 holds the setup uncertainty (27 ps on ``core_clk``, 38 ps on ``fab_clk``)
 and 8 ps of hold uncertainty.
 
-=====================================================  ==========  ==========  ==============
-ports                                                  clock       direction   outside, max
-=====================================================  ==========  ==========  ==============
-``in_data``, ``in_valid``, ``in_last``                 core_clk    in          590 ps
-``in_ready``                                           core_clk    out         590 ps
-``out_tready``                                         fab_clk     in          560 ps
-``out_tdata``, ``out_tuser``, ``out_tvalid``,          fab_clk     out         560 ps
+The budgets of the two speed grades differ only on ``core_clk``.
+
+=====================================================  ==========  ==========  ================  ================
+ports                                                  clock       direction   releases 1.0      release 1.2
+                                                                               and 1.1
+=====================================================  ==========  ==========  ================  ================
+``in_data``, ``in_valid``, ``in_last``                 core_clk    in          590 ps            542 ps
+``in_ready``                                           core_clk    out         590 ps            542 ps
+``out_tready``                                         fab_clk     in          560 ps            560 ps
+``out_tdata``, ``out_tuser``, ``out_tvalid``,          fab_clk     out         560 ps            560 ps
 ``out_tlast``
-``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``  core_clk    in, out     590 ps
-``scan_in[7]``, ``scan_out[7]``                        fab_clk     in, out     560 ps
-every port in scan shift mode                          its clock   in, out     5 ns of 10 ns
-``core_rst_n``, ``fab_rst_n``                          none        in          see Resets
-=====================================================  ==========  ==========  ==============
+``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``  core_clk    in, out     590 ps            542 ps
+``scan_in[7]``, ``scan_out[7]``                        fab_clk     in, out     560 ps            560 ps
+every port in scan shift mode                          its clock   in, out     5 ns of 10 ns     5 ns of 10 ns
+``core_rst_n``, ``fab_rst_n``, pin to synchronizers    none        in          909 ps            833 ps
+in functional mode
+=====================================================  ==========  ==========  ================  ================
 
 The block was timed with every input, clocks included, driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Keep your
@@ -261,21 +283,27 @@ early arrival for a ``-min`` budget. The files name the same registers as
 the sign-off, which differ between the corners, so each corner has a file
 of its own. The registers are the same in both modes.
 
-======  ========  ============================================================  =======  =======
-corner  clock     reference clock pin                                           early    late
-======  ========  ============================================================  =======  =======
-SS      core_clk  ``u_egress.u_write.hold_high[1][100]$_DFFE_PP_/CLK``          222.153  259.933
-SS      fab_clk   ``u_egress.u_read.out_tuser[21]$_DFFE_PP_/CLK``               80.307   97.820
-FF      core_clk  ``g_lane[1].u_lane.u_output.u_score.score[3]$_DFFE_PP_/CLK``  129.667  151.435
-FF      fab_clk   ``u_egress.u_read.skid_user[32]$_DFFE_PP_/CLK``               46.846   55.827
-======  ========  ============================================================  =======  =======
+=======  ======  ========  ============================================================  ===========  ===========
+release  corner  clock     reference clock pin                                           early        late
+=======  ======  ========  ============================================================  ===========  ===========
+1.0      SS      core_clk  ``u_egress.u_write.hold_high[1][100]$_DFFE_PP_/CLK``          222.153      259.933
+1.0      SS      fab_clk   ``u_egress.u_read.out_tuser[21]$_DFFE_PP_/CLK``               80.307       97.820
+1.0      FF      core_clk  ``g_lane[1].u_lane.u_output.u_score.score[3]$_DFFE_PP_/CLK``  129.667      151.435
+1.0      FF      fab_clk   ``u_egress.u_read.skid_user[32]$_DFFE_PP_/CLK``               46.846       55.827
+1.2      SS      core_clk  ``g_lane[0].u_lane.u_fft.u_twiddle1.out_re[22]$_DFF_P_/CLK``  219.135      261.751
+1.2      SS      fab_clk   ``u_egress.u_read.out_tdata[22]$_DFFE_PP_/CLK``               79.271       96.774
+1.2      FF      core_clk  ``g_lane[0].u_lane.u_fft.input_position[2]$_SDFF_PP0_/CLK``   130.369      152.799
+1.2      FF      fab_clk   ``u_egress.u_read.out_tuser[39]$_DFFE_PP_/CLK``               46.308       55.284
+=======  ======  ========  ============================================================  ===========  ===========
 
-The arrivals are in ps from the clock edge at the block's clock pin, from
-run r12. Each file repeats the figures of its corner in a comment above
-the budgets. At your level, add your own arrival at the block's clock pin
-to them. For example, at SS the resampler must bring ``in_data`` to the
-block's pin at most 590 + 259.933 = 849.933 ps after the ``core_clk``
-edge at that pin, and hold it until 222.153 ps after the edge.
+The arrivals are in ps from the clock edge at the block's clock pin,
+from run r12 for release 1.0 and run r16 for release 1.2. Each file
+repeats the figures of its corner in a comment above the budgets. At
+your level, add your own arrival at the block's clock pin to them. For
+example, at SS in release 1.0 the resampler must bring ``in_data`` to
+the block's pin at most 590 + 259.933 = 849.933 ps after the
+``core_clk`` edge at that pin, and hold it until 222.153 ps after the
+edge.
 
 If your timer does not take ``-reference_pin``, you can give each budget
 as a delay from the edge at the block's clock pin: add the late arrival
@@ -317,6 +345,9 @@ check             result                                                        
 ``check-sdc``     2,108 port slacks agree, largest difference 0.000 ps               r12
 ``check-models``  4 models, 534 to 538 arcs each, largest difference 0.94 ps         r12
 ``abstract``      571 of 571 reserved M7 tracks free, 1,713 of 1,713 others covered  r12
+``check-sdc``     release 1.2, 2,108 port slacks agree, largest difference 0.000 ps  r16
+``check-models``  release 1.2, 2 of 4 models within, the SS models 2.02 ps late on    r16
+                  ``core_rst_n`` to ``in_ready`` (open)
 ================  =================================================================  ===
 
 Resets
@@ -332,7 +363,8 @@ rule                                what you must do or can expect
 minimum pulse                       Hold each reset asserted for at least eight cycles of
                                     both clocks.
 timing                              None to either clock. Inside the block each reset
-                                    reaches its synchronizers within 909 ps of its pin.
+                                    reaches its synchronizers within one ``core_clk``
+                                    period of its pin (Clocks and port budgets).
 ports during reset                  ``in_ready`` is low while ``core_rst_n`` is asserted, and
                                     ``out_tvalid`` is low while ``fab_rst_n`` is asserted.
 ``core_rst_n`` alone                The resampler must abandon its current packet on the same
@@ -366,22 +398,34 @@ shift. Shift runs at 100 MHz on both clocks. In functional mode hold
 ASAP7 scan flops have only an inverted output, so a chain of odd length
 returns the pattern inverted.
 
-=====  ========  ====================  =====================  ======  =========  ===
-chain  clock     ``scan_in`` x (um)    ``scan_out`` x (um)    flops   inverts    run
-=====  ========  ====================  =====================  ======  =========  ===
-0      core_clk  1.020                 17.244                 1,328   no         r13
-1      core_clk  19.356                30.876                 1,329   yes        r13
-2      core_clk  37.596                53.532                 1,329   yes        r13
-3      core_clk  55.836                63.324                 1,328   no         r13
-4      core_clk  74.172                87.996                 1,329   yes        r13
-5      core_clk  92.412                94.716                 1,329   yes        r13
-6      core_clk  110.652               126.876                1,329   yes        r13
-7      fab_clk   128.988               130.908                423     yes        r13
-=====  ========  ====================  =====================  ======  =========  ===
+Release 1.2 stitches its own chains from its own placement, on the
+same clocks.
 
-``scan_en`` is at x 87.036 um and ``scan_mode`` at x 92.700 um on the south
-edge. ``make scan-shift`` simulates a shift through every chain on the
-final netlist.
+=======  ======  ========  ====================  =====================  ===========  ===========  ===
+release  chain   clock     ``scan_in`` x (um)    ``scan_out`` x (um)    flops        inverts      run
+=======  ======  ========  ====================  =====================  ===========  ===========  ===
+1.0      0       core_clk  1.020                 17.244                 1,328        no           r13
+1.0      1       core_clk  19.356                30.876                 1,329        yes          r13
+1.0      2       core_clk  37.596                53.532                 1,329        yes          r13
+1.0      3       core_clk  55.836                63.324                 1,328        no           r13
+1.0      4       core_clk  74.172                87.996                 1,329        yes          r13
+1.0      5       core_clk  92.412                94.716                 1,329        yes          r13
+1.0      6       core_clk  110.652               126.876                1,329        yes          r13
+1.0      7       fab_clk   128.988               130.908                423          yes          r13
+1.2      0       core_clk  1.020                 17.244                 1,328        no           r16
+1.2      1       core_clk  19.356                30.876                 1,329        yes          r16
+1.2      2       core_clk  37.596                53.532                 1,329        yes          r16
+1.2      3       core_clk  55.836                63.324                 1,328        no           r16
+1.2      4       core_clk  74.172                87.996                 1,329        yes          r16
+1.2      5       core_clk  92.412                94.716                 1,329        yes          r16
+1.2      6       core_clk  110.652               126.876                1,329        yes          r16
+1.2      7       fab_clk   128.988               130.908                423          yes          r16
+=======  ======  ========  ====================  =====================  ===========  ===========  ===
+
+``scan_en`` is at x 87.036 um and ``scan_mode`` at x 92.700 um on the
+south edge in every release, since release 1.2 copies release 1.0's pins.
+``make scan-shift`` (``make grade-scan-shift`` for release 1.2)
+simulates a shift through every chain on the final netlist.
 
 Rule scripts
 ------------

@@ -8,6 +8,9 @@ chosen instants, transforms each kernel with a 64-point FFT and sends one
 64-bin distribution per instant to the fabric over AXI4-Stream. The block
 is `rid_imager`, one flat ASAP7 block with ``LANES`` lanes (two are
 planned, one to three are accepted) and 18 SRAM macros at ``LANES = 2``.
+Release 1.0 runs ``core_clk`` at 1.1 GHz, and release 1.1 rounds its
+output bins. Release 1.2 is a speed grade, release 1.1 with ``core_clk``
+at 1.2 GHz, laid out again as the level ``rid_imager_1200``.
 
 Ports, packet formats and registers are given in the interface guide.
 This guide gives the function, the arithmetic to the bit, the units and
@@ -242,7 +245,8 @@ Units and schedule
 
 Data flows west to east through ingress, then each lane's history,
 kernel engine, FFT feeder, FFT and output stage, and finally egress.
-Every unit is pipelined for 909 ps at the slow corner.
+Every unit is pipelined for 909 ps at the slow corner, and release 1.2
+runs the same pipeline at 833 ps.
 
 =======  =====  ==============================================  =========================
 unit     per    job                                             memories
@@ -408,38 +412,57 @@ pointer back to ``core_clk`` in Gray code, through two-flop
 synchronizers.
 
 Two slots per lane sustain the full rate while ``out_tready`` stays
-high: a slot is written for about 68 cycles and is free again about 54
-core cycles after its commit, well inside the 128 cycles before the lane
-needs it again.
+high. A slot is written for about 61 cycles, from the lane's first beats
+to its commit, and is free again at most 50 core cycles after its commit
+at 909 ps (55 at 833 ps). The lane asks for a slot again 65 to 67
+cycles after the commit, and Budgets derives the margin.
 
 Throughput
 ~~~~~~~~~~
 
 Each lane finishes one frame, which holds two distributions, in every 64
 enabled cycles. While ``out_tready`` stays high and the cells hold enough
-frames for ingress to keep up (see the budgets), the block therefore
+frames for ingress to keep up (see Budgets), the block therefore
 delivers one distribution every ``32 / LANES`` core cycles, up to the
 limit of egress. Egress sends the 16 beats of a frame at one beat per
-``fab_clk`` cycle, which is one distribution per 10 ns, or 11.0 core
-cycles at the nominal clocks. Three lanes would need one every 10.7
-cycles, so at ``LANES = 3`` egress sets the rate and every lane stalls
-for about two cycles per frame.
+``fab_clk`` cycle, which is one distribution per 10 ns in every release.
+That is 11.0 core cycles at 909 ps and 12.0 at 833 ps.
 
-=========  ======  =========  ======  ===========================  ========
-``LANES``  cells   registers  macros  one distribution every       measured
-=========  ======  =========  ======  ===========================  ========
-1          27,633  5,413      10      32 core cycles               32.00
-2          51,336  9,730      18      16 core cycles               16.00
-3          76,373  14,263     26      11.0 core cycles, by egress  11.00
-=========  ======  =========  ======  ===========================  ========
+Three lanes at full rate would send 48 beats per 64 core cycles, which
+is 103% of the egress bus at 909 ps and 112.5% at 833 ps. At ``LANES = 3`` egress
+therefore sets the rate, and every lane stalls for about two cycles per
+frame at 909 ps and about eight at 833 ps. The three-lane block delivers
+one distribution per 10 ns at either period, so release 1.2 raises
+throughput only at one and two lanes.
 
-The measured figure, from run r11, is the ``FIGURE core_cycles_per_distribution`` line
+=========  ======  =========  ======  ==================  ========  ==================  ========
+``LANES``  cells   registers  macros  every, at 909 ps    measured  every, at 833 ps    measured
+=========  ======  =========  ======  ==================  ========  ==================  ========
+1          27,633  5,413      10      32 core cycles      32.00     32 core cycles      32.00
+2          51,336  9,730      18      16 core cycles      16.00     16 core cycles      16.00
+3          76,373  14,263     26      11.0, by egress     11.00     12.0, by egress     12.00
+=========  ======  =========  ======  ==================  ========  ==================  ========
+
+A measured figure is the ``FIGURE core_cycles_per_distribution`` line
 of the ``workload`` run of the testbench, in core cycles per
-distribution, taken as the slower of its two phases. You get it at two
-lanes from ``make bench``, and at one and three lanes from
-``make bench-lanes1`` and ``make bench-lanes3``, which build the
-testbench and the block at that size and run all twelve runs of the
-testbench. The cell counts come from synthesis at each size
+distribution, taken as the slower of its two phases. At 909 ps the
+figures come from run r11 on release 1.0's sources, which you repeat at
+two lanes with ``make bench`` and at one and three lanes with ``make
+bench-lanes1`` and ``make bench-lanes3``. Each builds the testbench and
+the block at that size and runs all twelve runs of the testbench. At
+833 ps they come from ``make grade-bench``, ``make grade-bench-lanes1``
+and ``make grade-bench-lanes3``, which do the same on release 1.1's
+sources with a core period of 0.833 ns. At 833 ps every run passes at
+one and two lanes (at two lanes in the sign-off's own bench check of run
+r16 too). At three lanes ``fab_reset`` with seed 2 fails and the other
+eleven runs pass. The two frames that it waits for were dropped by a
+fabric reset on lane 2, which gets no later cell in that round, so the
+testbench cannot count them as dropped before its wait runs out. Run
+with seeds 1 to 8, ``fab_reset`` at three lanes fails for seeds 3, 4 and
+5 at 909 ps and for seeds 2, 4 and 7 at 833 ps in the same way, so the
+weakness is not the grade's.
+
+The cell counts come from synthesis of release 1.0 at each size
 (``make synth``, ``make synth-lanes1`` and ``make synth-lanes3``) and
 include the macros. Only the two-lane block has a layout. The other
 sizes are synthesized only, so their placed timing, power and die area
@@ -495,27 +518,85 @@ both                  Clears everything. Memory contents are not reset.
 Budgets
 -------
 
+The times below follow from the ``core_clk`` period. A stage keeps for
+its logic and wires the period less the setup uncertainty, about 33 ps
+of register setup, about 80 ps of clock to output and about 23 ps of
+skew left after pessimism removal. A port keeps inside the block the
+period of its clock less its budget outside and the setup uncertainty,
+for pin, wire and the register's setup before derates.
+
+==========================  ===================================  ===================================
+budget                      releases 1.0 and 1.1                 release 1.2
+==========================  ===================================  ===================================
+``core_clk`` stage          909 - 27 - 33 - 80 - 23              833 - 27 - 33 - 80 - 23
+                            = about 746 ps                       = about 670 ps
+ingress, inside the block   909 - 590 - 27 = 292 ps              833 - 542 - 27 = 264 ps
+egress, inside the block    1,250 - 560 - 38 = 652 ps            1,250 - 560 - 38 = 652 ps
+clock crossings and resets  909 ps                               833 ps
+egress load at two lanes    32 beats (40 ns) per 64 core cycles  32 beats (40 ns) per 64 core cycles
+                            (58.2 ns), 69%                       (53.3 ns), 75%
+==========================  ===================================  ===================================
+
+The egress share goes to ``out_tready``, which drives the load enable of
+about 180 output register bits. The crossing bound covers the two Gray
+pointers, the slot headers and both resets. It is one core period
+because the committed pointer can advance on consecutive core cycles.
+
+The cycle budgets are the same in every release, because release 1.2
+runs release 1.1's RTL.
+
 =========================  ===========================================
 budget                     derivation
 =========================  ===========================================
-ingress, inside the block  909 - 590 - 27 = 292 ps for pin, wire and
-                           the input register's setup, before derates
-egress, inside the block   1,250 - 560 - 38 = 652 ps, which
-                           ``out_tready`` spends on the load enable of
-                           about 180 output register bits
 window loop                ``P + S + R + D <= 65`` cycles; the RTL
                            takes 10 + 10 + 2 + 3 = 25
 reorder read start         at most 14 cycles after the last write;
                            the RTL starts one cycle after it
-egress slot reuse          about 54 core cycles from commit to a free
-                           slot, against 128 before the lane needs it
-egress load at two lanes   32 beats per 64 core cycles (58 ns) is 69%
-                           of 128 bits at 800 MHz
 ingress load               one 513-beat cell per lane per cell time,
                            so a 1,024-sample cell keeps every lane
                            busy with at least 9, 17 or 25 frames at
                            one, two or three lanes
 =========================  ===========================================
+
+Egress slot reuse
+~~~~~~~~~~~~~~~~~
+
+At two lanes with ``out_tready`` high, the slot of a lane's frame ``f``
+must be free before the lane asks for a slot for frame ``f + 2``. The
+events are counted in ``core_clk`` cycles from the first reorder read of
+frame ``f``:
+
+* The lane asks for a slot (``slot_due``) at cycle 9, one cycle before
+  the first beat pair is complete, and takes it at cycle 10.
+* The last beat pair is complete at cycle 66. The write port takes its
+  two beats at cycles 67 and 68, or at 69 and 70 when the other lane's
+  pair goes first. The slot is marked done with its last write and
+  committed in the next cycle, so the committed pointer is registered
+  at cycle 70 to 72.
+* The read side sees that pointer at its second ``fab_clk`` edge and
+  reads at most the 16 beats of the other lane's frame and then the 16
+  of this one. It registers the read pointer within 34 ``fab_clk``
+  cycles (42.5 ns) of the committed pointer.
+* The write side sees the read pointer at its second ``core_clk`` edge
+  and registers the free-slot count at the third, so the slot can be
+  granted from that cycle on. The flight of the two pointers can add
+  one edge.
+* The read of frame ``f + 2`` starts at cycle 128, and the lane asks
+  for its slot at cycle 137.
+
+===============================  ==============  ==============
+event, ``core_clk`` cycle        909 ps          833 ps
+===============================  ==============  ==============
+slot asked for, frame ``f``      9               9
+committed pointer registered     70 to 72        70 to 72
+read pointer registered, latest  116.8 to 118.8  121.0 to 123.0
+slot free                        119 to 122      124 to 127
+slot asked for, frame ``f + 2``  137             137
+margin                           15 to 18        10 to 13
+===============================  ==============  ==============
+
+A lane that finds no free slot stops its reorder read with the rest of
+the lane, so the margin cannot borrow the reorder bound's 14 cycles.
 
 Test
 ----
@@ -565,7 +646,9 @@ die area                              31,811 um2
 
 The margin of eight rows on each side holds the pins and the edge of the
 grid. Taps, scan flops, padding, the tree and repair bring the placed
-utilization to about 56%.
+utilization to about 56%. Release 1.2 keeps this outline, although its
+synthesis at 833 ps starts a little above 52% (design review, case
+S3).
 
 ASAP7 fakeram pins all lie on the macro's west edge on M4, so each macro
 is placed R0 or MY to face the logic that uses most of its pins, with a
@@ -577,6 +660,22 @@ most padded cells and get a lower placement density.
 
 Clocks and power
 ----------------
+
+``core_clk`` is synchronous with the resampler, and ``fab_clk`` is
+asynchronous to it.
+
+==============  =====================  ================  =================
+clock           releases 1.0 and 1.1   release 1.2       scan shift
+==============  =====================  ================  =================
+``core_clk``    909 ps (1.1 GHz)       833 ps (1.2 GHz)  10 ns
+``fab_clk``     1,250 ps (800 MHz)     1,250 ps          10 ns
+==============  =====================  ================  =================
+
+Release 1.2 has release 1.1's RTL, so every cycle count in this
+specification holds in it. It is synthesized and laid out again at
+833 ps, in release 1.0's outline, pin positions and macro places, with
+its own constraints of both modes. Budgets gives the times that change
+with the period.
 
 Each clock has one tree. Every clock net above the leaf drivers routes on
 M6 and M7 only, at twice the minimum spacing, and an M7 trunk takes only
@@ -593,7 +692,8 @@ the macros' M4 supply pins or the drop analysis need them. No supply or
 signal metal lies on the reserved M7 tracks, one in four from the die's
 M7 track origin, via landings included. The static drop is held within 3%
 of the supply on each rail, counting 5 mW for each ``fakeram_256x128``
-and 2 mW for each smaller macro.
+and 2 mW for each smaller macro. Release 1.2 counts 5.5 and 2.2 mW,
+because macro power rises with the clock.
 
 Manufacturability rules
 -----------------------

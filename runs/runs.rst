@@ -24,6 +24,7 @@ r12  views of closing layout     views and checks    +27.4      0      +13.2    
 r13  release 1.0, whole run      GDS, sign-off       +27.4      0      +13.2      0         0               31,811
 r14  rounding ECO (1.1)          ECO, sign-off       +32.3      0      +13.2      0 [6]     0               31,811
 r15  release 1.1, whole runs     GDS, both releases  +32.3      0      +13.2      0 [6]     0               31,811
+r16  1.2 GHz grade (1.2)         GDS, sign-off       +23.9 [7]  0      +13.1      0         0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
@@ -33,6 +34,7 @@ r15  release 1.1, whole runs     GDS, both releases  +32.3      0      +13.2    
 [5] cell counts only: 27,633 cells at one lane, 76,373 at three.
 [6] the incremental global route first left an overflow of 15 and cleared
 it in its rerouting passes.
+[7] at the grade's 833 ps period.
 
 The placed design (flow through placement, as CI runs it) meets setup
 with +24.5 ps on ``core_clk`` and +340 ps on ``fab_clk`` at the slow
