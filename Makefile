@@ -309,7 +309,7 @@ whole-signoff: gds
 # writes every run's figures to runs/signoff.csv
 SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc eco-bench-cross \
 	grade-whole-signoff grade-checks grade-check-sdc model-test eco-model-test eco-except-check release-defs
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1_1 $(GRADE_NAME)
+SIGNOFF_CONFIGS  = $(DESIGN) $(DESIGN)_1_1 $(GRADE_NAME)
 
 .NOTPARALLEL: signoff
 signoff:
