@@ -199,6 +199,6 @@ Bench runs are named by their ``+test`` argument.
        cycle 9 of frame ``f``'s read, the slot is free at 124 to 127,
        and frame ``f + 2`` asks at 137. That leaves 10 to 13 cycles at
        833 ps and 15 to 18 at 909 ps.
-     - the sign-off's bench check of the grade at 0.833 ns: ``workload``
-       16.00 core cycles per distribution, both ``backpressure`` runs
-       pass (run r16)
+     - ``make grade-bench`` and the sign-off's bench check of the grade
+       (run r16), both at 0.833 ns: ``workload`` 16.00 core cycles per
+       distribution, both ``backpressure`` runs pass

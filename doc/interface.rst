@@ -12,7 +12,7 @@ Ports
 ==================  =====  =====  ==========  =================================================
 port                dir    width  clock       use
 ==================  =====  =====  ==========  =================================================
-``core_clk``        in     1                  lane and ingress clock, 909 ps
+``core_clk``        in     1                  lane and ingress clock, 909 ps (833 ps in 1.2)
 ``fab_clk``         in     1                  egress read clock, 1,250 ps
 ``core_rst_n``      in     1      async       core reset, active low
 ``fab_rst_n``       in     1      async       fabric reset, active low

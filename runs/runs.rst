@@ -25,6 +25,7 @@ r13  release 1.0, whole run      GDS, sign-off       +27.4      0      +13.2    
 r14  rounding ECO (1.1)          ECO, sign-off       +32.3      0      +13.2      0 [6]     0               31,811
 r15  release 1.1, whole runs     GDS, both releases  +32.3      0      +13.2      0 [6]     0               31,811
 r16  1.2 GHz grade (1.2)         GDS, sign-off       +23.9 [7]  0      +13.1      0         0               31,811
+r17  release 1.2, whole runs     GDS, all releases   +23.9 [7]  0      +13.1      0         0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
