@@ -67,3 +67,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_core_cycles_per_distribution"
 max = 10.67
+
+# Outline fixed from the first synthesis at three lanes: 1.5:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 46812.6
+max = 46813.6

@@ -12,12 +12,6 @@ synth = "$build/lanes3/synth/rid_imager.v"
 def = "$build/lanes3/layout/final.def"
 gds = "$build/lanes3/layout/final.gds"
 
-# Outline fixed from the first synthesis: 52% starting utilization, 1.5:1, 177.282 x 264.06 um
-[[goal]]
-figure = "die_area_um2"
-min = 46812.6
-max = 46813.6
-
 # Hold margin at the fast corner in both modes
 [[goal]]
 figure = "hold_slack_func_FF_ns"
