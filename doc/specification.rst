@@ -398,6 +398,14 @@ finished all earlier cells. Its entries are then written into every
 lane's table, one per beat. No score read can therefore meet a table
 write, and no cell already in the block sees the new entries.
 
+At ``LANES = 3`` synthesis warns that two selects in ingress can reach
+past the end of their vectors. The lane pointer, which names the lane
+for the next cell, picks one of three fill-buffer bits and one of six
+buffer-full flags, and as a two-bit value it could name a fourth lane.
+It leaves reset at 0, moves only when a cell is complete and returns to
+0 after lane ``LANES - 1``, so it never holds 3, and the warning is
+harmless.
+
 Egress
 ~~~~~~
 

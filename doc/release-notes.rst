@@ -1,0 +1,127 @@
+Release notes
+=============
+
+Releases 1.0, 1.1 and 1.2 share one footprint: outline, pin positions
+and macro places. No release is signed off. Each whole sign-off run
+(r13, r15, r17, r19, r20) gives SIGNOFF OPEN with the items that
+``signoff/pending`` lists open, and the release run of the sign-off
+command gives SIGNOFF FAIL for those items alone, because a release
+admits nothing open.
+
+Release 1.3
+-----------
+
+Release 1.3 is the three-lane derivative, commit 6a2bb2f, level
+``rid_imager_lanes3``. It is release 1.1's function at ``LANES = 3`` for
+a processor that serves more tracks, with release 1.0's port list and
+clocks but an outline, floorplan, implementation and views of its own in
+``lanes3/``. Its figures come from run r19, the build and whole sign-off
+of commit f019b37. ``runs/lanes3-layout.png`` shows the placed block with
+its three bands and 26 memories labelled.
+
+* The derivative's own design description, sign-off configuration with
+  the outline as a goal, flow settings and build folder (``lanes3/``,
+  ``build/lanes3``), on release 1.1's patched sources with the lane count
+  set to three. The released constraints serve unchanged, and releases
+  1.0, 1.1 and 1.2 rebuild byte for byte from the same scripts (``make
+  release-defs``, which now holds all three DEFs to their sums).
+* A floorplan from the data flow (r19): three bands, the outer lanes as
+  release 1.0's, the ingress pocket between the corner history pairs,
+  lane 1's history pair just east of it, and egress at the east middle.
+  The macro script finds the middle lane by query, and the floorplan
+  check holds the derivative to its own macro table
+  (``lanes3/macros.txt``). Per-lane density after the first placement is
+  within 6 points of release 1.0's, and placed timing met 909 ps
+  (+15.4 ps).
+* A full implementation to GDS that met every layout target on its third
+  attempt, the first two differing only in the clock tree's trunk-pin
+  clearing (r19).
+* The three-lane ``fab_reset`` failure, traced in the waveforms (r18).
+  The testbench waited for frames that a fabric reset dropped on lane 2
+  within the rule. The derivative's testbench corrects the stimulus,
+  fails as it must on a design that drops one frame more (``make
+  lanes3-fab-reset-fault``), and passes both reset runs for seeds 1 to
+  32 at both periods, as release 1.1 does at two lanes (``make
+  reset-seeds``).
+* The specification states the slot count at three lanes (eight, with
+  four-bit Gray pointers of a three-bit slot number and a wrap bit), the
+  drop bound of nine frames, the three-lane throughput condition
+  ``22 F >= B``, and the derivative's floorplan, clocks and size. The
+  design review lists the three cases of its review as T1 to T3.
+
+Both release runs ran on a clean checkout of 6a2bb2f (r20). ``make
+signoff`` ran to its end in 3 hours 9 minutes. All four whole runs gave
+SIGNOFF OPEN, and every own check, fault, cross bench, model test and
+DEF sum passed except the grade's timing models, so it ended "SIGNOFF
+TARGET FAIL: grade-checks". The derivative's ``--release`` run gave
+SIGNOFF FAIL on mutants and the throughput goal alone. CI took 21
+minutes 21 seconds on a clean clone of 6a2bb2f at 4 threads, with the
+derivative's checks.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit bdfb93d, the 1.2 GHz speed grade of release 1.1,
+level ``rid_imager_1200``. It has the same function with ``core_clk`` at
+833 ps, and is a new implementation from synthesis to GDS with its own
+constraints, settings and views in ``grade1200/``. Its figures come from
+run r16, the build of commit cc53ff4, which run r17 repeats on a clean
+checkout of commit bdfb93d with a byte-identical layout.
+``runs/grade-layout.png`` shows the placed block.
+
+* The grade's own constraints (``grade1200/constraints``, the period and
+  budgets set once in ``period.sdc``), design description and sign-off
+  configuration, with release 1.0's and 1.1's constraints, settings and
+  views unchanged.
+* A full implementation at 833 ps in release 1.0's outline, pins and
+  macro places (r16). Synthesis at the new period met the clock, and the
+  first layout closed setup at sign-off. The faults that the attempts
+  showed (a new outline, a slow test-mode net, a clock trunk jog on M2,
+  moved pins) each have a flow setting or repair now.
+* The frozen check holds ports, pins, pin order and outline to release
+  1.0's final DEF, and the floorplan check holds the macros to its places
+  and orientations.
+* ``make signoff`` runs to its end (r17, 1 hour 46 minutes). The cross
+  benches build in minutes at -O0, the model test runs on both releases'
+  models, release 1.1's except list is written by ``eco/frozen_except.py``
+  from the ECO's report and checked, and both released DEFs are checked
+  against their sums. On release 1.2's commit it names ``grade-checks``
+  alone, for the open timing model item. Its verdict line read the status
+  of releases 1.0 and 1.1 only, which commit d05bdc0 mends.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4745aae. It rounds each output bin to nearest where
+release 1.0 truncates it, as a functional ECO on the release 1.0 layout,
+whose RTL, bench, model, constraints and layout scripts stay as released.
+Its figures come from run r15, the whole sign-off of both releases on a
+clean checkout of commit 4745aae. The release 1.0 run within r15 repeats
+r13's figures on a byte-identical layout. ``runs/eco-layout.png`` shows
+the 685 cells that the ECO adds.
+
+* Rounded output bins (specification, Block exponent and output bins),
+  with release 1.0's truncation named beside them in the specification
+  and the interface guide.
+* The ECO (r14). The new netlist's cones of the 64 changed registers
+  replace the old ones on the routed release database, with 685 cells
+  added, 286 removed and none moved, in under a minute. The frozen check
+  holds ports, pins, pin order, outline, clock tree and placement to the
+  release layout, and equivalence and the RTL check pass against the
+  patched sources.
+* The patched bench checks every bin exactly, with ties at each exponent
+  from 1 to 7, negative ties, saturation and unshifted bins. The released
+  bench fails on release 1.1 and the patched bench fails on release 1.0
+  (``make eco-bench-cross``, r14 and r15).
+* ``make signoff`` builds and signs off both releases and runs each one's
+  own checks and the port slack check of its hand-off constraints.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1984d97: the block with two lanes and 18 SRAM
+macros, about 51,000 cells, at 1.1 GHz under the three manufacturability
+rules. Its figures come from run r13, the whole sign-off of a clean
+checkout of commit 1984d97. ``runs/layout.png`` shows the placed block,
+with cells coloured by unit, the 18 memories labelled and the pins by
+group, and ``runs/layout-routed.png`` shows its signal wires.
