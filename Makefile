@@ -128,7 +128,7 @@ previous := $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUT_$(stage) := $(previous))$(eval previous := $(LAYOUT_DIR)/$(stage).odb))
 
 define layout-stage
-$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
+$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(filter place,$(1)),$(SPARE_SCRIPT)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 $(RULES_DIR)/rules.tcl $(call stage-libs,$(1))
 	@echo "layout: $(1)"
 	@mkdir -p $(LAYOUT_DIR)/reports
@@ -336,6 +336,7 @@ include eco.mk
 include grade.mk
 include lanes3.mk
 include lanes3_bench.mk
+include spares.mk
 
 # The final DEFs of releases 1.0, 1.1 and 1.2, which make must rebuild byte for byte
 RELEASE_SUMS := runs/release-defs.sha256

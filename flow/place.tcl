@@ -21,6 +21,12 @@ source [file join [file dirname [info script]] padding.tcl]
 # Place once to find where the flops are
 set density 0.62
 global_placement -density $density
+
+# Spare cells, in a release whose flow settings name a spare script: created at
+# the centre of free row area in each tile, before the chains are stitched
+if {[info exists ::env(SPARE_SCRIPT)] && $::env(SPARE_SCRIPT) ne ""} {
+    source $::env(SPARE_SCRIPT)
+}
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Buffer each port that meets logic rather than one register, buffer or

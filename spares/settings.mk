@@ -1,0 +1,14 @@
+# Flow settings of release 1.4
+
+# Floorplan: release 1.0's die and core, in um
+export DIE_AREA  := 0 0 146.178 217.62
+export CORE_AREA := 2.16 2.16 144.018 215.46
+
+# Clock tree: trunk pins of one net at least 2 um apart, as in release 1.2
+export CTS_TRUNK_PIN_GAP := 2.0
+
+# Pins: release 1.0's, copied from its final DEF
+export PINS_DEF = $(FLOORPLAN_REFERENCE)
+
+# Placement: spare groups after the first global placement
+export SPARE_SCRIPT := flow/spares.tcl
