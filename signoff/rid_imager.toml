@@ -1,6 +1,10 @@
 include = ["signoff/rid_imager.limits.toml", "signoff/rid_imager.common.toml"]
 design = "design.json"
 
+# Tool time-outs ten times the stock ones, for a design of this size; the mutant proofs' own
+# processor-time limits stay at 20 s and 15 s (run r21)
+patience = 10
+
 [vars]
 build = "build"
 
