@@ -72,6 +72,13 @@ set_max_fanout 24 [get_ports scan_en]
 repair_design
 repair_timing -setup
 
+# Free the spares for the legalizer
+if {[info exists spare_cells]} {
+    foreach inst $spare_cells {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Drop the density blockages, which the legalizer would take as hard
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {

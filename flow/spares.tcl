@@ -172,7 +172,8 @@ proc tile_registers {box} {
     return $found
 }
 
-# Halve the tiles over egress, which hold registers of both clock domains, in both directions
+# Halve the tiles over egress, which hold registers of both clock domains, in both directions. A
+# half whose registers are mostly egress's takes the egress group, the others a lane's.
 set egress_tiles 0
 set split {}
 foreach tile $tiles {
@@ -190,24 +191,65 @@ foreach tile $tiles {
     incr egress_tiles
     for {set x 0} {$x < $width} {incr x} {
         for {set y 0} {$y < $height} {incr y} {
-            lappend split [list [expr {$column + $x}] [expr {$row + $y}] 1 1 egress]
+            set half [list [expr {$column + $x}] [expr {$row + $y}] 1 1]
+            set egress 0
+            set others 0
+            foreach register [tile_registers [tile_box $half]] {
+                if {[string match u_egress* [lindex $register 3]]} {
+                    incr egress
+                } else {
+                    incr others
+                }
+            }
+            lappend split [concat $half [expr {$egress >= $others ? "egress" : "core"}]]
         }
     }
 }
 set tiles $split
 puts "Spares: $half_columns x $half_rows half tiles, $egress_tiles tiles over egress halved"
 
-# Row area of each tile, leaving out channels narrower than 14 um
+# Row area of each tile, leaving out the rows of channels narrower than 14 um between macros
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [corners [$inst getBBox]]
+    }
+}
 set narrowest [expr {round(14.0 * $dbu)}]
-proc row_pieces {box} {
-    global block narrowest
-    lassign $box x0 y0 x1 y1
-    set pieces {}
-    foreach row [$block getRows] {
-        lassign [corners [$row getBBox]] rx0 ry0 rx1 ry1
-        if {$rx1 - $rx0 < $narrowest} {
+proc channel_width {rx0 ry0 rx1 ry1} {
+    global macros
+    set west ""
+    set east ""
+    foreach macro $macros {
+        lassign $macro mx0 my0 mx1 my1
+        if {$my1 <= $ry0 || $my0 >= $ry1} {
             continue
         }
+        if {$mx1 <= $rx0 && ($west eq "" || $mx1 > $west)} {
+            set west $mx1
+        }
+        if {$mx0 >= $rx1 && ($east eq "" || $mx0 < $east)} {
+            set east $mx0
+        }
+    }
+    if {$west eq "" || $east eq ""} {
+        return ""
+    }
+    return [expr {$east - $west}]
+}
+set open_rows {}
+foreach row [$block getRows] {
+    set channel [channel_width {*}[corners [$row getBBox]]]
+    if {$channel eq "" || $channel >= $narrowest} {
+        lappend open_rows $row
+    }
+}
+proc row_pieces {box} {
+    global open_rows
+    lassign $box x0 y0 x1 y1
+    set pieces {}
+    foreach row $open_rows {
+        lassign [corners [$row getBBox]] rx0 ry0 rx1 ry1
         set cy [expr {($ry0 + $ry1) / 2}]
         if {$cy < $y0 || $cy >= $y1} {
             continue
@@ -264,12 +306,15 @@ proc tile_clock {box} {
     return [expr {$best eq "root" ? $core_root : [$block findNet $best]}]
 }
 
-# Create one group in each tile with enough row area, at the centre of that area, in the rows
-# nearest it. Every input is tied to the group's TIELO, every output is left open.
+# Create one group in each tile whose rows cover at least a quarter of it, at the centre of that
+# row area, in the rows nearest it. Every input is tied to the group's TIELO, every output is left
+# open. The spares stay firm through the timing-driven placement, which would pull them out of
+# their tiles, and the placement stage frees them for the legalizer.
 set scan_enable [$block findNet scan_en]
 set order {inv0 buf0 nand20 nor20 xor20 aoi210 tielo0 oai210 ao220 flop0 flop1 nand21 nor21 inv1}
 set groups 0
 set skipped 0
+set spare_cells {}
 array set created {}
 set spare_gates {}
 set spare_ties {}
@@ -290,7 +335,7 @@ foreach tile $tiles {
         set sum_x [expr {$sum_x + $piece_area * ($px0 + $px1) / 2.0}]
         set sum_y [expr {$sum_y + $piece_area * ($py0 + $py1) / 2.0}]
     }
-    if {$area < 0.5 * ($x1 - $x0) * double($y1 - $y0)} {
+    if {$area < 0.25 * ($x1 - $x0) * double($y1 - $y0)} {
         incr skipped
         continue
     }
@@ -347,7 +392,8 @@ foreach tile $tiles {
             set pad [expr {([spare_width $master] - [$master getWidth]) / 2}]
             $inst setOrient [$row_object getOrient]
             $inst setLocation [expr {$x + $pad}] $py0
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus FIRM
+            lappend spare_cells $inst
             incr x [spare_width $master]
             if {[info exists created($spare_kind)]} {
                 incr created($spare_kind)
@@ -392,11 +438,11 @@ foreach object [concat $spare_gates $spare_ties] {
 }
 
 # Report the counts and area
-set spare_cells 0
+set spare_count 0
 set spare_area 0.0
 foreach spare_kind [lsort [array names created]] {
     set master $spare_master($spare_kind)
-    incr spare_cells $created($spare_kind)
+    incr spare_count $created($spare_kind)
     set spare_area [expr {$spare_area + $created($spare_kind) * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     puts [format "Spares: %4d %s" $created($spare_kind) $spare_kind]
 }
@@ -407,7 +453,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "Spares: %d groups (%d tiles with too little row area), %d cells, %.1f um2, %d spare flops on fab_clk" \
-    $groups $skipped $spare_cells $spare_area $fab_flops]
+    $groups $skipped $spare_count $spare_area $fab_flops]
 if {$fab_flops < 9} {
     error "Spares: only $fab_flops spare flops on fab_clk, fewer than nine"
 }
