@@ -138,6 +138,66 @@ def overlap(low, high, other_low, other_high):
     return min(high, other_high) - max(low, other_low) > 1e-6
 
 
+def connections(design, masters):
+    """Each pin's net, and each net's driver: an input port or a cell's output pin."""
+    net_of, driver_of = {}, {}
+    for net, (pins, _) in design["nets"].items():
+        for instance, pin in pins:
+            net_of[instance, pin] = net
+            if instance == "PIN":
+                if design["directions"].get(pin) == "INPUT":
+                    driver_of[net] = ("PIN", pin)
+            elif masters.get(design["components"][instance][0], [0, 0, {}])[2].get(pin) == "OUTPUT":
+                driver_of[net] = (instance, pin)
+    return net_of, driver_of
+
+
+def clock_path(design, net_of, driver_of, instance, pin="CLK"):
+    """The clock port that reaches a pin through buffers, inverters and clock gates, and the cells on the way."""
+    net, path = net_of.get((instance, pin)), []
+    while net and len(path) < 64:
+        source, source_pin = driver_of.get(net, (None, None))
+        if source == "PIN":
+            return source_pin, path
+        if source is None:
+            return None, path
+        path.append(source)
+        master = design["components"][source][0]
+        net = net_of.get((source, "CLK")) if master.startswith("ICG") else net_of.get((source, "A"))
+    return None, path
+
+
+def scan_chain(design, net_of, chain, scan_flops, chained):
+    """The flops of one chain in shift order, and whether it reaches its scan output."""
+
+    def following(net, depth=0):
+        """The next flop of the chain, through buffers and inverters, or "end" at its scan output."""
+        pins = design["nets"][net][0]
+        if ("PIN", f"scan_out[{chain}]") in pins:
+            return "end"
+        for instance, pin in pins:
+            if pin == "SI" and instance in scan_flops and instance not in chained:
+                return instance
+        for instance, pin in pins:
+            if depth < 8 and pin == "A" and design["components"][instance][0].startswith(("BUF", "INV", "CKINV")) and (instance, "Y") in net_of:
+                reached = following(net_of[instance, "Y"], depth + 1)
+                if reached:
+                    return reached
+        return None
+
+    net, flops = net_of.get(("PIN", f"scan_in[{chain}]")), []
+    while net:
+        reached = following(net)
+        if reached == "end":
+            return flops, True
+        if reached is None:
+            break
+        flops.append(reached)
+        chained.add(reached)
+        net = net_of.get((reached, "QN"))
+    return flops, False
+
+
 def write_macros(path, design, masters):
     """The macros' places and orientations, a line each, in the DEF's units."""
     with open(path, "w") as table:
@@ -322,70 +382,18 @@ def main():
                 + (": " + "; ".join((limits + high_pins + routed_high)[:4]) if routed_high or high_pins or limits else ""))
 
     # Scan chains: from scan_in[k] through SI and QN to scan_out[k]
-    net_of = {}
-    for net, (pins, _) in design["nets"].items():
-        for instance, pin in pins:
-            net_of[instance, pin] = net
-    driver_of = {}
-    for net, (pins, _) in design["nets"].items():
-        for instance, pin in pins:
-            if instance == "PIN":
-                if design["directions"].get(pin) == "INPUT":
-                    driver_of[net] = ("PIN", pin)
-            elif masters.get(design["components"][instance][0], [0, 0, {}])[2].get(pin) == "OUTPUT":
-                driver_of[net] = (instance, pin)
-
-    def clock_of(instance):
-        """The clock port that reaches a register, through buffers, inverters and clock gates."""
-        net, seen = net_of.get((instance, "CLK")), 0
-        while net and seen < 64:
-            seen += 1
-            source, pin = driver_of.get(net, (None, None))
-            if source == "PIN":
-                return pin
-            if source is None:
-                return None
-            master = design["components"][source][0]
-            net = net_of.get((source, "CLK")) if master.startswith("ICG") else net_of.get((source, "A"))
-        return None
-
+    net_of, driver_of = connections(design, masters)
     scan_flops = {name for name, (master, *_) in design["components"].items() if master.startswith("SDFH")}
     registers = {name for name, (master, *_) in design["components"].items() if master.startswith(("DFF", "SDF"))}
     chained, broken = set(), []
-
-    def following(net, chain, depth=0):
-        """The next flop of the chain, through buffers and inverters, or "end" at its scan output."""
-        pins = design["nets"][net][0]
-        if ("PIN", f"scan_out[{chain}]") in pins:
-            return "end"
-        for instance, pin in pins:
-            if pin == "SI" and instance in scan_flops and instance not in chained:
-                return instance
-        for instance, pin in pins:
-            if depth < 8 and pin == "A" and design["components"][instance][0].startswith(("BUF", "INV", "CKINV")) and (instance, "Y") in net_of:
-                reached = following(net_of[instance, "Y"], chain, depth + 1)
-                if reached:
-                    return reached
-        return None
-
     for chain, clock in CHAINS.items():
-        net, flops = net_of.get(("PIN", f"scan_in[{chain}]")), []
-        while net:
-            reached = following(net, chain)
-            if reached == "end":
-                break
-            if reached is None:
-                broken.append(f"chain {chain} stops after {len(flops)} flops")
-                net = None
-            else:
-                flops.append(reached)
-                chained.add(reached)
-                net = net_of.get((reached, "QN"))
-        else:
-            if not flops:
-                broken.append(f"chain {chain} has no flops")
+        flops, ended = scan_chain(design, net_of, chain, scan_flops, chained)
+        if not ended:
+            broken.append(f"chain {chain} stops after {len(flops)} flops")
+        elif not flops:
+            broken.append(f"chain {chain} has no flops")
         if flops:
-            clocks = collections.Counter(clock_of(flop) for flop in flops)
+            clocks = collections.Counter(clock_path(design, net_of, driver_of, flop)[0] for flop in flops)
             if set(clocks) != {clock}:
                 broken.append(f"chain {chain} has flops on {dict(clocks)}, not {clock} alone")
             if re.search(r"(^|\.)stage1(\[\d+\])?(\$.*)?$", flops[-1]):

@@ -538,13 +538,14 @@ CELL_LEGEND = [
 ]
 
 
-def eco_legend(marked):
+def eco_legend(marked, label=None):
     grey = colour(UNCHANGED_COLOUR)
     entries = [("heading", "standard cells"), ("swatch", grey, grey, "other cells")]
     count = {kind: f"{len(names)} cell" + ("s" if len(names) != 1 else "") for kind, names in marked.items()}
     for kind, fill in MARKS.items():
         if marked[kind]:
-            entries.append(("swatch", colour(fill), colour(fill), f"{count[kind]} {kind} by the ECO"))
+            text = f"{len(marked[kind])} {label}" if label else f"{count[kind]} {kind} by the ECO"
+            entries.append(("swatch", colour(fill), colour(fill), text))
     if marked["removed"]:
         entries.append(("note", f"{count['removed']} removed, not drawn"))
     return entries + MACRO_LEGEND
@@ -558,6 +559,7 @@ def main():
     parser.add_argument("--routed", help="PNG of the signal wires")
     parser.add_argument("--marked", help="cell list of the ECO, lines of added, removed or resized cells")
     parser.add_argument("--eco", help="PNG of the cells that the ECO added or resized")
+    parser.add_argument("--mark-label", help="legend words for the marked cells, such as 'spare cells', in place of the ECO's")
     parser.add_argument("--size", type=int, default=1200, help="long side in pixels")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -594,7 +596,7 @@ def main():
             print(f"picture: {len(missing)} of the {len(shown)} added or resized cells in {args.marked} "
                   f"are not in {args.def_file}, such as {missing[0]}")
             return 1
-        legends.append(eco_legend(marked))
+        legends.append(eco_legend(marked, args.mark_label))
 
     # Size the frame for the widest legend, so that every view has the same frame
     legend_chars = max(len(values[-1]) + 3 for legend in legends for _, *values in legend_entries(design, legend))
@@ -618,7 +620,7 @@ def main():
         groups = [(UNCHANGED_COLOUR, [name for name, (master, *_) in design["components"].items()
                                       if name not in changed and is_logic(name, master, masters)])]
         groups += [(fill, marked[kind]) for kind, fill in MARKS.items()]
-        cell_view(design, masters, "ECO", groups, eco_legend(marked), args.eco, box, pixel, size, args.threads)
+        cell_view(design, masters, "ECO", groups, eco_legend(marked, args.mark_label), args.eco, box, pixel, size, args.threads)
 
     # Draw the routed view from the wiring in the DEF
     if args.routed:
