@@ -264,7 +264,8 @@ check: $(CHECK_DEF)
 model-test:
 	BUILD_DIR=$(abspath $(BUILD)/model_test) tests/model/run.sh
 
-ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test grade-signoff-ci lanes3-signoff-ci
+ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test grade-signoff-ci lanes3-signoff-ci \
+	spares-signoff-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib \
@@ -302,16 +303,19 @@ whole-signoff: gds
 	flock build/.signoff.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(DESIGN) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(DESIGN).status
 
-# Build release 1.0, the ECO of release 1.1, the 1.2 GHz grade and the three-lane derivative from a
-# clean checkout to GDS, and run each one's whole sign-off, own checks and port slack check of its
-# hand-off constraints, in that order, then each of releases 1.0 and 1.1's bench on the other's sources,
-# the derivative's floorplan and bench faults, both model tests, release 1.1's except list and the
-# final DEFs of releases 1.0 to 1.2 against their sums, naming whatever fails; SIGNOFF_FLAGS=--record
-# writes every run's figures to runs/signoff.csv
+# Build release 1.0, the ECO of release 1.1, the 1.2 GHz grade, the three-lane derivative and
+# release 1.4 from a clean checkout to GDS, and run each one's whole sign-off, own checks and port
+# slack check of its hand-off constraints, in that order, then each of releases 1.0 and 1.1's bench
+# on the other's sources, the derivative's floorplan and bench faults, release 1.4's spare and clock
+# net checks with their faults, both model tests, release 1.1's except list and the final DEFs of
+# releases 1.0 to 1.3 against their sums, naming whatever fails; SIGNOFF_FLAGS=--record writes every
+# run's figures to runs/signoff.csv
 SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc eco-bench-cross \
 	grade-whole-signoff grade-checks grade-check-sdc lanes3-whole-signoff lanes3-checks lanes3-check-sdc \
-	lanes3-check-fault lanes3-fab-reset-fault model-test eco-model-test eco-except-check release-defs
-SIGNOFF_CONFIGS  = $(DESIGN) $(DESIGN)_1_1 $(GRADE_NAME) $(L3_NAME)
+	lanes3-check-fault lanes3-fab-reset-fault spares-whole-signoff spares-checks spares-check-sdc \
+	spares-check-spares spares-check-spares-fault spares-check-clock-nets spares-check-clock-nets-fault \
+	model-test eco-model-test eco-except-check release-defs
+SIGNOFF_CONFIGS  = $(DESIGN) $(DESIGN)_1_1 $(GRADE_NAME) $(L3_NAME) $(SP_NAME)
 
 .NOTPARALLEL: signoff
 signoff:
@@ -338,12 +342,13 @@ include lanes3.mk
 include lanes3_bench.mk
 include spares.mk
 
-# The final DEFs of releases 1.0, 1.1 and 1.2, which make must rebuild byte for byte
+# The final DEFs of releases 1.0 to 1.3, which make must rebuild byte for byte
 RELEASE_SUMS := runs/release-defs.sha256
 
 .PHONY: release-defs
 
 release-defs: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.def grade-gds
+	$(MAKE) --no-print-directory lanes3-gds
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(RELEASE_SUMS) \
 		|| { echo "RELEASE DEFS DIFFER from $(RELEASE_SUMS)"; exit 1; }
