@@ -9,7 +9,9 @@ found by reading the plan and the requirements, follows as R1 to R6.
 The plan of release 1.2, the 1.2 GHz speed grade, was reviewed in the
 same way before its implementation, and its cases follow as S1 to S5.
 The plan of release 1.3, the three-lane derivative, was reviewed in the
-same way, and its cases follow as T1 to T3.
+same way, and its cases follow as T1 to T3. The spare-cell plan of
+release 1.4 was reviewed in the same way, and its cases follow as U1 to
+U4.
 Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -247,3 +249,61 @@ Bench runs are named by their ``+test`` argument.
      - the clock-domain crossing check of release 1.3's sign-off (run
        r19, passed), and ``fab_reset`` at three lanes with release 1.3's
        testbench, seeds 1 to 32 at both periods (run r18, none fail)
+   * - U1
+     - In an FFT tile every register stands behind the lane's enable
+       gate, so the root net there feeds only clock gates and routes as
+       a trunk on M6 and M7. A spare flop on the root joins that net,
+       which the flow then classes as a leaf net because it reaches a
+       register clock pin, so the net leaves the trunk layers while it
+       still feeds gates.
+     - high
+     - A spare flop takes the clock of the registers around it, the
+       lane's gated clock in a lane tile, and never hangs on a net that
+       feeds a clock gate. A check after the tree confirms that no clock
+       net reaches both a register clock pin and a clock gate or tree
+       buffer.
+     - ``make spares-check-clock-nets`` (``CLOCK NETS PASS``, no mixed
+       net on releases 1.0 and 1.2 either) and ``make
+       spares-check-clock-nets-fault`` (a register clock pin moved onto a
+       clock gate's net is refused), and the routed clock-rule count of
+       0 (run r22)
+   * - U2
+     - A change puts an ungated spare register S between lane registers
+       A and B. When egress has no slot the lane's enable drops and A
+       and B hold, but S loads again, so B takes one value twice and
+       loses the one before.
+     - medium
+     - A lane tile's spare flops hang on the lane's gated clock net.
+       Ingress, egress and the stall and reset logic take ungated
+       spares. The spare table records each spare's clock net.
+     - the spare check's flop clocks by tile (``SPARES PASS``) and the
+       clock nets of the spare table: 64 spare flops below lane 0's
+       gate, 60 below lane 1's, 29 on the ``core_clk`` root and 20 on
+       ``fab_clk`` (run r22)
+   * - U3
+     - The 423 ``fab_clk`` flops fill two to four tiles, so one group per
+       tile gives two to four ``fab_clk`` spare flops, too few for a
+       third synchronizer stage on a 3-bit pointer and an output
+       register. A register on the west core edge has only four group
+       centres within 25 um.
+     - medium
+     - Each egress group holds one spare flop of each clock, ``fab_clk``
+       gets at least nine, tiles are halved along the west and east
+       edges and over egress, and the coverage is counted from the
+       placed spares around every register.
+     - the spare table and its coverage count: 20 ``fab_clk`` spare
+       flops, each ``fab_clk`` register within 25 um of at least 2 and
+       a median of 9, and every register within 25 um of at least 4
+       spare flops (run r22)
+   * - U4
+     - From the LEF a group is 5.40 um wide, with 1.46 um2 of cells and
+       1.52 um2 with padding, not the 1.3 um2 that the plan took, so
+       about 100 groups take about 150 um2 and raise the final
+       utilization by about 0.5 points.
+     - low
+     - The figures are corrected, and the spare script computes them
+       from the LEF.
+     - the group area from the LEF in the placement log and the size
+       figures of the specification (Floorplan and Spare cells): 153
+       groups, 230.4 um2 of spares and a final utilization of 57.7%
+       (run r22)

@@ -3,14 +3,16 @@ Integration notes
 
 `rid_imager` is a flat hard block for the maritime surveillance radar
 processor, built in ASAP7 with two lanes and 18 SRAM macros. Release 1.3
-is a derivative with three lanes and 26 macros. You place the block
+is a derivative with three lanes and 26 macros, and release 1.4 carries
+spare cells for later metal-only changes. You place the block
 with its ingress edge towards the polar resampler and its egress edge
 towards the fabric. This page gives what you need to place, connect,
 supply, time and test it.
 
 Measured figures come from run r13, the whole sign-off of a clean
-checkout of commit 1984d97 (release 1.0), and those of release 1.2 from
-run r16, its own layout. Each stands once in a table with its run.
+checkout of commit 1984d97 (release 1.0), those of release 1.2 from
+run r16, its own layout, and those of release 1.4 from run r22, its
+build and whole sign-off. Each stands once in a table with its run.
 Figures marked [est.] rest on the memories' typical-only Liberty and on
 the specification's macro power, so they are estimates.
 
@@ -24,7 +26,9 @@ packets, in the interface guide) and is built as a functional ECO on the
 release 1.0 layout. Release 1.2 is release 1.1's function with
 ``core_clk`` at 833 ps, synthesized and laid out again. Release 1.3 is
 release 1.1's function at three lanes, a block with its own synthesis
-and layout at the clocks of releases 1.0 and 1.1.
+and layout at the clocks of releases 1.0 and 1.1. Release 1.4 is
+release 1.1's function at 909 ps, synthesized and laid out again with
+2,009 spare cells in its base layers.
 
 =======  ====================  ==================================  ==================================
 release  small views kept in   views, built into                   GDS, built into
@@ -37,19 +41,25 @@ release  small views kept in   views, built into                   GDS, built in
                                ``build/grade1200/views/``          ``build/grade1200/layout/final.gds``
 1.3      ``lanes3/views/``     ``make lanes3-views``,              ``make lanes3-gds``,
                                ``build/lanes3/views/``             ``build/lanes3/layout/final.gds``
+1.4      ``spares/views/``     ``make spares-views``,              ``make spares-gds``,
+                               ``build/spares/views/``             ``build/spares/layout/final.gds``
 =======  ====================  ==================================  ==================================
 
-Releases 1.0 to 1.2 have one footprint: the outline of 146.178 x 217.62
-um, and release 1.0's pin positions and macro places. The chip can
-therefore take either speed grade in the same place, without a change to
-its floorplan. Release 1.1's abstract differs from release 1.0's only in
-the obstructions over the rerouted wires. Release 1.2 has its own cells,
-wires and clock tree, so its obstructions, timing models and constraints
-are its own. Release 1.3 has views and a footprint of its own, with a
-larger outline, its own pin positions and its own macro places, so it
-cannot drop into the place of releases 1.0 to 1.2. Its port list is
-theirs, so it connects in the same way. Take the views of the release
-that you place. Every release writes the same files:
+Releases 1.0, 1.1, 1.2 and 1.4 have one footprint: the outline of
+146.178 x 217.62 um, and release 1.0's pin positions and macro places.
+The chip can therefore take any of them in the same place, without a
+change to its floorplan. Release 1.1's abstract differs from release
+1.0's only in the obstructions over the rerouted wires. Releases 1.2 and
+1.4 have their own cells, wires and clock trees, so their obstructions,
+timing models and constraints are their own. The sign-off of release
+1.4 holds its ports, pins, pin order and outline to release 1.0's final
+DEF (its frozen check), and the floorplan check holds its macros to
+release 1.0's places, as for release 1.2. Release 1.3 has views and a
+footprint of its own, with a larger outline, its own pin positions and
+its own macro places, so it cannot drop into the place of the other
+releases. Its port list is theirs, so it connects in the same way.
+Take the views of the release that you place. Every release writes the
+same files:
 
 ==============================  ==================================================
 file                            contents
@@ -79,6 +89,7 @@ The block is a rectangle with the long side north to south.
 
 =================================  ===================  ===================
 quantity                           releases 1.0 to 1.2  release 1.3
+                                   and 1.4
 =================================  ===================  ===================
 outline (LEF ``SIZE``)             146.178 x 217.62 um  177.282 x 264.06 um
 area                               31,811 um2           46,813 um2
@@ -104,10 +115,10 @@ Pins
 Signal pins are 0.024 um wide and reach 0.084 um into the block. Those on
 the west and east edges are on M4, those on the north and south edges on
 M5. Each span gives the pin centres along the edge, measured from the
-south-west corner. The spans are those of releases 1.0 to 1.2. Release
-1.3 keeps every port on the same edge and layer, with the ``in_`` and
-``out_`` pins near the middle of its west and east edges, and its
-abstract gives their positions.
+south-west corner. The spans are those of releases 1.0 to 1.2 and 1.4.
+Release 1.3 keeps every port on the same edge and layer, with the
+``in_`` and ``out_`` pins near the middle of its west and east edges,
+and its abstract gives their positions.
 
 =====  =====  =====================================================  =====  ==================
 edge   layer  ports                                                  pins   span (um)
@@ -138,10 +149,10 @@ VDD    17      x 9.36 um                   8 um      1.6 um     2.151 to 215.469
 VSS    18      x 5.36 um                   8 um      1.6 um     2.151 to 215.469 um
 =====  ======  ==========================  ========  =========  ====================
 
-The table gives the straps of releases 1.0 to 1.2, and the abstract of
-release 1.3 gives its own over its outline. Connect every strap of each
-rail. The drop analysis held all of them at the supply, so a strap left
-open raises the drop above the figures below. Apart from the straps, M9
+The table gives the straps of releases 1.0 to 1.2 and 1.4, and the
+abstract of release 1.3 gives its own over its outline. Connect every
+strap of each rail. The drop analysis held all of them at the supply, so
+a strap left open raises the drop above the figures below. Apart from the straps, M9
 over the block is free, while M8 carries the block's own grid and is
 shown as drawn in the abstract.
 
@@ -153,6 +164,7 @@ left out. For each memory the analysis adds the specification's figure (5
 mW for each ``fakeram_256x128`` and 2 mW for each smaller macro, 48.0 mW in
 all) to what its Liberty gives. Release 1.2 is analysed in the same way
 with ``core_clk`` at 833 ps, and it counts 5.5 and 2.2 mW, 52.8 mW in all.
+Release 1.4 is analysed as release 1.0.
 
 =============================================  ========================  ===
 figure                                         value                     run
@@ -168,6 +180,8 @@ static drop on VSS, with ideal M9 pins         1.62% (11.3 mV) [est.]    r13
 total power, release 1.2                       189.8 mW [est.]           r16
 static drop on VDD, release 1.2                1.22% (8.6 mV) [est.]     r16
 static drop on VSS, release 1.2                1.76% (12.3 mV) [est.]    r16
+total power, release 1.4                       174.4 mW [est.]           r22
+static drop on VSS, release 1.4                1.61% [est.]              r22
 =============================================  ========================  ===
 
 The worst drop lies at the memories (the FFT delay line of lane 0 on VDD,
@@ -249,11 +263,11 @@ holds the setup uncertainty (27 ps on ``core_clk``, 38 ps on ``fab_clk``)
 and 8 ps of hold uncertainty.
 
 The budgets of the two speed grades differ only on ``core_clk``.
-Release 1.3 has the budgets of releases 1.0 and 1.1.
+Releases 1.3 and 1.4 have the budgets of releases 1.0 and 1.1.
 
 =====================================================  ==========  ==========  ================  ================
 ports                                                  clock       direction   releases 1.0,     release 1.2
-                                                                               1.1 and 1.3
+                                                                               1.1, 1.3 and 1.4
 =====================================================  ==========  ==========  ================  ================
 ``in_data``, ``in_valid``, ``in_last``                 core_clk    in          590 ps            542 ps
 ``in_ready``                                           core_clk    out         590 ps            542 ps
@@ -313,7 +327,9 @@ release  corner  clock     reference clock pin                                  
 
 The arrivals are in ps from the clock edge at the block's clock pin,
 from run r12 for release 1.0 and run r16 for release 1.2. Each file
-repeats the figures of its corner in a comment above the budgets. At
+repeats the figures of its corner in a comment above the budgets.
+Release 1.4 has a tree of its own, so its files name their own
+reference registers, with their arrivals in the same comment. At
 your level, add your own arrival at the block's clock pin to them. For
 example, at SS in release 1.0 the resampler must bring ``in_data`` to
 the block's pin at most 590 + 259.933 = 849.933 ps after the
@@ -363,6 +379,7 @@ check             result                                                        
 ``check-sdc``     release 1.2, 2,108 port slacks agree, largest difference 0.000 ps  r16
 ``check-models``  release 1.2, 2 of 4 models within, the SS models 2.02 ps late on    r16
                   ``core_rst_n`` to ``in_ready`` (open)
+``check-models``  release 1.4, 4 of 4 models within                                  r22
 ================  =================================================================  ===
 
 Resets
@@ -415,7 +432,9 @@ returns the pattern inverted.
 
 Release 1.2 stitches its own chains from its own placement, on the
 same clocks. So does release 1.3, whose chains are longer by its third
-lane (Ipatinga-RID specification, Test).
+lane (Ipatinga-RID specification, Test), and so does release 1.4, whose
+chains also hold its spare flops (Ipatinga-RID specification, Spare
+cells).
 
 =======  ======  ========  ====================  =====================  ===========  ===========  ===
 release  chain   clock     ``scan_in`` x (um)    ``scan_out`` x (um)    flops        inverts      run
@@ -436,13 +455,22 @@ release  chain   clock     ``scan_in`` x (um)    ``scan_out`` x (um)    flops   
 1.2      5       core_clk  92.412                94.716                 1,329        yes          r16
 1.2      6       core_clk  110.652               126.876                1,329        yes          r16
 1.2      7       fab_clk   128.988               130.908                423          yes          r16
+1.4      0       core_clk  1.020                 17.244                 1,350        no           r22
+1.4      1       core_clk  19.356                30.876                 1,351        yes          r22
+1.4      2       core_clk  37.596                53.532                 1,350        no           r22
+1.4      3       core_clk  55.836                63.324                 1,351        yes          r22
+1.4      4       core_clk  74.172                87.996                 1,350        no           r22
+1.4      5       core_clk  92.412                94.716                 1,351        yes          r22
+1.4      6       core_clk  110.652               126.876                1,351        yes          r22
+1.4      7       fab_clk   128.988               130.908                443          yes          r22
 =======  ======  ========  ====================  =====================  ===========  ===========  ===
 
 ``scan_en`` is at x 87.036 um and ``scan_mode`` at x 92.700 um on the
-south edge in releases 1.0 to 1.2, since release 1.2 copies release
-1.0's pins.
-``make scan-shift`` (``make grade-scan-shift`` for release 1.2)
-simulates a shift through every chain on the final netlist.
+south edge in releases 1.0 to 1.2 and 1.4, since releases 1.2 and 1.4
+copy release 1.0's pins.
+``make scan-shift`` (``make grade-scan-shift`` for release 1.2, ``make
+spares-scan-shift`` for release 1.4) simulates a shift through every
+chain on the final netlist.
 
 Rule scripts
 ------------
@@ -469,6 +497,30 @@ clock trunks on M6 and M7  0           r13
 reserved M7 tracks         0           r13
 =========================  ==========  ===
 
+Release 1.4's counts (``make spares-rules-count``) are 0, 0 and 0 as
+well, in run r22.
+
+Spare cells
+-----------
+
+Release 1.4 carries 2,009 spare cells in 153 groups, spread over the
+standard-cell area, so that a later change to release 1.1's function can
+be made in the metal layers alone. Each group holds inverters, a buffer,
+NAND2, NOR2, XOR2, AOI21, OAI21 and AO22 gates, a scan flop (two over
+egress) and a TIELO cell. Every spare gate input and every spare flop's
+D pin is tied low by the group's TIELO, and every gate output is open.
+The netlist of release 1.4 contains the spares in this state, and the
+other releases have none.
+
+Every spare is named ``spare_<column>_<row>_<kind><index>``, by its
+tile. For a metal-only change, run ``make spares-spare-table``, which
+writes ``build/spares/layout/reports/spare_table.txt`` from the routed
+layout with the place of every spare and the clock net, clock and chain
+of every spare flop. Take a spare flop whose clock matches the registers
+around the change, below the lane's clock gate for a register in a
+lane. The Ipatinga-RID specification, section Spare cells, gives the
+tiles, the groups, the coverage and this choice in full.
+
 What was not checked
 --------------------
 
@@ -485,3 +537,5 @@ What was not checked
   your grid.
 * Capture at the functional clock rates is not timed in test mode, and no
   test patterns or fault coverage come with the block.
+* No change has been made on release 1.4's spares yet, so none has been
+  timed or simulated with a spare in use.

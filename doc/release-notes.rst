@@ -1,12 +1,62 @@
 Release notes
 =============
 
-Releases 1.0, 1.1 and 1.2 share one footprint: outline, pin positions
-and macro places. No release is signed off. Each whole sign-off run
-(r13, r15, r17, r19, r20) gives SIGNOFF OPEN with the items that
-``signoff/pending`` lists open, and the release run of the sign-off
-command gives SIGNOFF FAIL for those items alone, because a release
-admits nothing open.
+Releases 1.0, 1.1, 1.2 and 1.4 share one footprint: outline, pin
+positions and macro places. No release is signed off. Each whole
+sign-off run (r13, r15, r17, r19, r20, r22) gives SIGNOFF OPEN with the
+items that ``signoff/pending`` lists open, and the release run of the
+sign-off command gives SIGNOFF FAIL for those items alone, because a
+release admits nothing open.
+
+Release 1.4
+-----------
+
+Release 1.4 is the release commit, level ``rid_imager_1_4``. It is
+release 1.1's function at 909 ps and two lanes, built anew from
+synthesis to GDS with 2,009 spare cells in its base layers, so that a
+later change to that function can be made in the metal layers alone.
+It keeps release 1.0's outline, pin positions and macro places, and
+release 1.1's patched RTL, model and testbench and release 1.0's
+constraints unchanged. Its settings and views are in ``spares/`` and
+its build in ``build/spares``. Its figures come from run r22, its build
+and whole sign-off. ``runs/spares-layout.png`` shows the routed block
+with the spares marked.
+
+* Spare groups, their masters found by query (specification, Spare cells):
+  153 groups of 13 cells, 14 over egress, in tiles of 15.76 x 15.24 um
+  that are halved along the west and east edges and over egress. Every
+  spare input is tied to its group's TIELO and every gate output is
+  open. Each spare flop takes the clock of the registers around it,
+  below the lane's clock gate in a lane, and joins the scan chain of
+  its clock. The spares take 230.4 um2, 3.27% of the cells.
+* The spares stay in their tiles. They are held firm through the
+  timing-driven placement and freed for the legalizer, so 5 of 2,009
+  cells end outside their tile's box, by at most 0.5 um, where the
+  first layout attempt left 806 of 1,485 up to 31 um away. Channels are
+  measured from macro edge to macro edge, so the history channels get
+  groups, and every register has at least 4 spare flops within 25 um.
+  The first attempt left 684 registers in those channels without one.
+* ``make spares-spare-table`` writes the spare table with the place of
+  every spare and the clock and chain of every spare flop, and counts
+  the spares around every register. ``make spares-check-spares`` and
+  ``make spares-check-clock-nets`` check the groups, ties, clocks and
+  chains and that no clock net reaches both a register clock pin and
+  the tree, and each is seen to fail on a bad copy of the layout.
+* The frozen check holds ports, pins, pin order and outline to release
+  1.0's final DEF, and the floorplan check holds the macros to its
+  places. Rule counts are 0, 0 and 0, and the router left no
+  violation.
+* The design review lists the four cases of the spare plan's review as
+  U1 to U4.
+
+The whole sign-off of run r22 gives SIGNOFF OPEN with the mutants
+alone open, as in releases 1.0 to 1.2: 25 of 30 caught, with release
+1.0's five survivors, since release 1.4 takes release 1.1's RTL and
+testbench unchanged (``signoff/pending``). Every other check passes, the
+frozen check and both hold goals included. In functional mode the
+worst setup slack is +24.8 ps at SS and the worst hold slack +13.0 ps at
+FF. The final utilization is 57.7%, the power 174.4 mW [est.] and the
+static drop 1.61% on VSS [est.].
 
 Release 1.3
 -----------

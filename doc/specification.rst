@@ -13,10 +13,14 @@ output bins. Release 1.2 is a speed grade, release 1.1 with ``core_clk``
 at 1.2 GHz, laid out again as the level ``rid_imager_1200``. Release 1.3
 is a three-lane derivative, release 1.1 at ``LANES = 3`` with 26 macros,
 laid out in an outline of its own as the level ``rid_imager_lanes3``.
+Release 1.4 is release 1.1 at 909 ps, laid out again in release 1.0's
+outline with spare cells in its base layers for later metal-only
+changes, as the level ``rid_imager_1_4``.
 
 Ports, packet formats and registers are given in the interface guide.
 This guide gives the function, the arithmetic to the bit, the units and
-their schedule, flow control, resets, floorplan and clocking.
+their schedule, flow control, resets, floorplan, spare cells and
+clocking.
 
 Function
 --------
@@ -585,7 +589,7 @@ period of its clock less its budget outside and the setup uncertainty,
 for pin, wire and the register's setup before derates.
 
 ==========================  ===================================  ===================================
-budget                      releases 1.0 and 1.1                 release 1.2
+budget                      releases 1.0, 1.1 and 1.4            release 1.2
 ==========================  ===================================  ===================================
 ``core_clk`` stage          909 - 27 - 33 - 80 - 23              833 - 27 - 33 - 80 - 23
                             = about 746 ps                       = about 670 ps
@@ -678,6 +682,9 @@ are those of the two-lane block. Each ``core_clk`` chain holds 1,975 or
 1,976 flops, about 1.5 times as many as at two lanes, and chain 7 holds
 427. A shift pattern therefore takes about 19.8 us at 100 MHz.
 
+Release 1.4 adds its spare flops to the chains of their clocks (Spare
+cells).
+
 Floorplan
 ---------
 
@@ -699,25 +706,35 @@ between the two output stages, with the ``out_`` pins, ``fab_clk`` and
 edges.
 
 The outline that 52% gives for the RTL as frozen, and for release 1.3
-from its first synthesis at 909 ps:
+from its first synthesis at 909 ps, is given below with release 1.4,
+which keeps release 1.0's outline:
 
-====================================  ==================  ==================
-quantity                              release 1.0         release 1.3
-====================================  ==================  ==================
-standard-cell area after synthesis    7,527 um2           11,212.1 um2
-macro area                            8,168 um2           12,112.0 um2
-core (width x height)                 141.86 x 213.30 um  172.96 x 259.74 um
-core area                             30,258 um2          44,925.1 um2
-die (width x height), 2.16 um margin  146.18 x 217.62 um  177.28 x 264.06 um
-die area                              31,811 um2          46,813.1 um2
-starting utilization                  51.9%               51.9%
-====================================  ==================  ==================
+====================================  ==================  ==================  ==================
+quantity                              release 1.0         release 1.3         release 1.4
+====================================  ==================  ==================  ==================
+standard-cell area after synthesis    7,527 um2           11,212.1 um2        7,334.6 um2
+macro area                            8,168 um2           12,112.0 um2        8,168.3 um2
+core (width x height)                 141.86 x 213.30 um  172.96 x 259.74 um  141.86 x 213.30 um
+core area                             30,258 um2          44,925.1 um2        30,258 um2
+die (width x height), 2.16 um margin  146.18 x 217.62 um  177.28 x 264.06 um  146.18 x 217.62 um
+die area                              31,811 um2          46,813.1 um2        31,811 um2
+starting utilization                  51.9%               51.9%               51.2%
+====================================  ==================  ==================  ==================
 
 The margin of eight rows on each side holds the pins and the edge of the
 grid. Taps, scan flops, padding, the tree and repair bring the placed
 utilization to about 56%. Release 1.2 keeps this outline, although its
 synthesis at 833 ps starts a little above 52% (design review, case
 S3).
+
+Release 1.4 keeps release 1.0's outline, pin positions and macro places
+too, so the chip can take it in the same place as releases 1.0 to 1.2.
+Its own synthesis at 909 ps gave 52,273 cells with 9,730 registers, and
+its starting utilization is measured from that netlist in the kept core
+before any spare is created. At the first global placement, with taps
+and scan flops but still without spares, the design takes 16,617 um2,
+55% of the core. The spare cells add 230.4 um2 (Spare cells), and the
+final utilization with them is 57.7% (run r22).
 
 Release 1.3 is sized in the same way from its first synthesis at
 909 ps, which gave 77,109 cells, the 26 macros included, with 14,263
@@ -797,18 +814,279 @@ lane  multiplier, 1.3  FFT, 1.3  multiplier, 1.0  FFT, 1.0
 Lane 1 of release 1.0 is its north band. The placed utilization of
 release 1.3 is 56%, as at two lanes.
 
+Spare cells
+-----------
+
+Release 1.4 carries spare cells in its base layers, so that a later
+change to release 1.1's function can be made in the metal layers alone,
+without new base masks. Releases 1.0 to 1.3 have none. The spare script
+``flow/spares.tcl`` creates the spares after the first global placement.
+The placement stage sources it only where the flow settings name it
+(``SPARE_SCRIPT`` in ``spares/settings.mk``), so the other releases
+build as released.
+
+Tiles
+~~~~~
+
+The core is divided into half tiles of 7.88 x 7.62 um, 18 columns by 28
+rows. A tile is two half tiles wide and two high (15.76 x 15.24 um).
+In the outer column on the west and east core edges, where the port
+registers stand beside their pins, a tile is one half tile wide
+(7.88 x 15.24 um). Egress holds both clock domains in a few tiles, so a
+tile that holds eight or more ``fab_clk`` registers after the first
+global placement is halved in both directions, into four half tiles.
+Twelve tiles are halved this way. A half takes the egress group where
+it holds at least as many egress registers as other registers, and
+otherwise a group on a lane or root clock (Clocks of the spare flops).
+
+Only rows that can take cells are counted. The macros cut the rows, and
+the rows of a channel narrower than 14 um between two macros, measured
+from macro edge to macro edge, are left out. A tile gets one group where
+its remaining rows cover at least a quarter of its area. That gives 153
+groups, and 19 tiles have too little row area for one.
+
+Groups
+~~~~~~
+
+A group holds one or two cells of each kind that a small logic change
+needs. The script finds each master by query among those that the
+design already uses: the smallest whole drive (no xp or x1p size), in
+the threshold flavour that the design uses most for it.
+
+=======  =======================  ==================  ============  ======================================
+kind     master                   per group           in the block  use
+=======  =======================  ==================  ============  ======================================
+inv      ``INVx1_ASAP7_75t_R``    2                   306           inversion, a reset value flipped by
+                                                                    two inverters
+buf      ``BUFx2_ASAP7_75t_R``    1                   153           buffering a long new net
+nand2    ``NAND2x1_ASAP7_75t_R``  2                   306           any small function
+nor2     ``NOR2x1_ASAP7_75t_R``   2                   306           any small function
+xor2     ``XOR2x1_ASAP7_75t_SL``  1                   153           compare, parity
+aoi21    ``AOI21x1_ASAP7_75t_R``  1                   153           enable and select terms
+oai21    ``OAI21x1_ASAP7_75t_R``  1                   153           enable and select terms
+ao22     ``AO22x1_ASAP7_75t_SL``  1                   153           a two-input multiplexer
+flop     ``SDFHx1_ASAP7_75t_R``   1, 2 over egress    173           a new or moved register
+tielo    ``TIELOx1_ASAP7_75t_L``  1                   153           ties the group's inputs, a constant
+total                             13, 14 over egress  2,009
+=======  =======================  ==================  ============  ======================================
+
+From the LEF a group is 5.40 um wide, with 1.46 um2 of cells, or
+1.52 um2 with the padding that the rule gives its two cells with five
+signal pins (``AO22x1`` and ``SDFHx1``, one site on each side). The
+script computes these figures from the LEF and prints them in the
+placement log. In all, the spares take 230.4 um2 and are 3.27% of the
+block's 61,369 standard cells, which count ties and clock and hold
+buffers but not fill, decap and tap cells. Twenty groups lie over
+egress, so 173 of the spares are flops.
+
+Each group stands at the centre of its tile's row area, in the rows
+nearest that centre, each row filled from the middle of its piece. The
+spares are created FIRM, so that the timing-driven incremental placement
+cannot pull them out of their tiles, and the placement stage frees them
+for the legalizer. After routing, 5 of the 2,009 spare cells stand
+outside their tile's box, by at most 0.5 um.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every input of a spare gate, and the D pin of every spare flop, is on
+the group's tie net ``spare_<column>_<row>_tie``, driven by the group's
+TIELO cell. Every gate output is left open. The spare gates, the TIELO
+cells and the tie nets carry the database's dont_touch flag, so that
+repair neither removes nor resizes them. The spare flops are left free,
+because the clock tree builder stops at a sink that it may not touch.
+
+Clocks of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is a full member of its clock domain. It is connected
+before the clock tree is built, to the clock of the registers around it:
+
+* in a lane tile, the gated clock net that most of the tile's registers
+  use, which is the output of that lane's clock gate
+  ``g_lane[N].u_lane.u_clock_gate.u_cell`` (each lane has one);
+* elsewhere, the ``core_clk`` root;
+* in an egress group, ``flop0`` on the ``core_clk`` root for the write
+  side and ``flop1`` on ``fab_clk`` for the read side.
+
+A tile that holds no register takes the clock that most of its 16
+nearest registers use. The flow classes a clock net that reaches a
+register clock pin as a leaf net and routes it like a signal. A spare
+flop on a root net that otherwise feeds only clock gates would therefore
+take that net off the trunk layers (design review, case U1). In a lane
+tile the spare flop hangs below the lane's gate instead, so it also
+stalls with the lane (case U2).
+
+The tree builder buffers and renames these nets. Traced through the
+routed tree, the spare flops are clocked as follows:
+
+=====================================  ===========
+clock                                  spare flops
+=====================================  ===========
+``core_clk`` root                      29
+``core_clk`` below lane 0's gate       64
+``core_clk`` below lane 1's gate       60
+``fab_clk``                            20
+=====================================  ===========
+
+At least nine spare flops must be on ``fab_clk``, so that a change to
+the pointer synchronizers or the output registers finds flops of its own
+clock. The spare script stops with an error below nine.
+
+Scan chains
+~~~~~~~~~~~
+
+Every spare flop has its scan enable on ``scan_en`` and joins a chain of
+its own clock, stitched by location with the other scan flops after the
+spares are created. A change that uses a spare flop thus keeps both its
+clock and its chain. The ``core_clk`` chains 0 to 6 hold 1,350, 1,351,
+1,350, 1,351, 1,350, 1,351 and 1,351 flops, against 1,328 or 1,329 in
+release 1.1, and stay within 2% of each other. Chain 7 on ``fab_clk``
+holds 443 flops, against 423.
+
+Names
+~~~~~
+
+Every spare is named ``spare_<column>_<row>_<kind><index>``. Column and
+row are those of the tile's south-west half tile, counted from 0 at the
+south-west corner of the core, the kind is one of the kinds above, and
+the index counts from 0 within the group. For example,
+``spare_17_22_flop0`` is the spare flop of the tile in the east edge
+column (17) whose lowest half tile is row 22, and its group's tie net is
+``spare_17_22_tie``. A later change finds every spare by its name.
+
+Coverage
+~~~~~~~~
+
+The coverage is counted from the placed spares around every register,
+not from the tile grid. For each register it counts the spare cells
+whose centre lies within 25 um of the register's centre, TIELO cells
+aside, and the spare flops are not counted as registers.
+
+=================  =========  =======================  ===  ===============  ======  =====
+registers          count      spares counted           min  10th percentile  median  mean
+=================  =========  =======================  ===  ===============  ======  =====
+all                9,730      spare flops              4    6                9       13.0
+all                9,730      spare gates              42   66               98      120.4
+on ``fab_clk``     425        ``fab_clk`` spare flops  2    5                9       9.2
+=================  =========  =======================  ===  ===============  ======  =====
+
+No register is without a spare flop. The 1,192 registers within 15 um
+of the west or east core edge have at least 4 spare flops and 42 spare
+gates each. The ``fab_clk`` registers with the fewest ``fab_clk`` spare
+flops are ``u_egress.u_read.memory_user[*]``, at about x 74 to 78 um and
+y 108 to 113 um.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spares-spare-table`` writes the spare table,
+``build/spares/layout/reports/spare_table.txt``, from the routed layout.
+It has one row for each spare cell, in tile order, with its tile, kind,
+instance name and place (the lower-left corner, in um). A flop's row
+also gives its clock net, its clock traced back to the port through any
+clock gate, and its chain and position in it. The last lines repeat the
+counts, the clocks of the spare flops, the chain lengths and the
+coverage above. The placement stage writes the tiles beside it, in
+``spare_tiles.txt``, each with its box, its kind (edge, core or egress)
+and the clock nets that its flops were asked for.
+
+To make a change, find the groups nearest the logic that you change by
+their place in the table. Take the gates that you need, move each input
+that the change uses from the tie net to its new net, and leave the
+other inputs on the tie. Take a spare flop whose clock column matches
+the registers around the change:
+
+=========================================================  ============================================
+clock column in the table                                  use it for a register in
+=========================================================  ============================================
+``core_clk via g_lane[N].u_lane.u_clock_gate.u_cell``      lane N: history read, kernel engine, feeder,
+                                                           FFT and output stage
+``core_clk``                                               ingress, the egress write side, the stall
+                                                           and reset logic
+``fab_clk``                                                the egress read side and the AXI4-Stream
+                                                           registers
+=========================================================  ============================================
+
+Go by the clock column rather than by the tile. An egress group's
+``flop0`` is on the ``core_clk`` root even where its half tile also
+holds lane registers, so it does not serve a register inside a lane.
+
+A register between two lane registers must be on the lane's gated
+clock. On ``core_clk`` alone it would load again while the lane is
+stalled, so the register after it would take one value twice and lose
+the one before. Leave the flop's clock pin on its net, so that the
+clock nets keep their classes. Move only its D pin off the tie net, and
+leave its scan connections as they are.
+
+Checks
+~~~~~~
+
+The spares change no function. The sign-off compares release 1.4's
+netlists with release 1.1's patched sources, in which the spare flops
+are extra registers that feed only the next scan input. The rules, the
+targets and the hold goal of +10 ps at FF are release 1.1's. Three
+checks of the project hold the spares in the routed layout. Each of the
+first two has a fault target that passes only when the check refuses a
+copy of the layout with one fault in it.
+
+==================================  ===============================================  ==============================================
+check                               holds                                            fault target and fault
+==================================  ===============================================  ==============================================
+``make spares-check-spares``        names, the cells of each group, masters, ties,   ``make spares-check-spares-fault``: one spare
+                                    open outputs, flop clocks by tile, scan enable,  gate input off its tie net, refused with
+                                    the chain of each flop's clock, ``core_clk``     ``FAIL ties``
+                                    chains within 2% of each other, at least nine
+                                    ``fab_clk`` spare flops
+``make spares-check-clock-nets``    no clock net reaches both a register clock pin   ``make spares-check-clock-nets-fault``: one
+                                    and a clock gate or tree buffer                  register clock pin on a clock gate's net
+``make spares-rules-count``         the three manufacturability rules                none
+==================================  ===============================================  ==============================================
+
+In run r22 the spare check gives ``SPARES PASS`` with 153 groups, 2,009
+spare cells and 173 spare flops, 20 of them on ``fab_clk``. The clock
+net check gives ``CLOCK NETS PASS``. On ``core_clk`` it finds 367 nets,
+311 leaf nets to 9,486 register clock pins and 56 trunk nets to 364 tree
+buffers and inverters and 2 clock gates, and on ``fab_clk`` 15 nets, 13
+leaf nets to 447 pins and 2 trunk nets. Every rule count is 0. Run on
+the final layouts of releases 1.0 and 1.2, the clock net check finds no
+mixed net there either.
+
+Against the plan
+~~~~~~~~~~~~~~~~
+
+The layout differs from the plan of release 1.4 in these figures:
+
+* The plan expected about 100 groups and 1,300 cells. The layout has
+  153 groups and 2,009 cells, because every tile whose rows cover a
+  quarter of it gets a group and the 12 tiles over egress are halved in
+  both directions. The spares take 230.4 um2 and are 3.27% of the
+  cells, against about 150 um2 and 2.5%.
+* The plan named ``XOR2x1`` and ``AO22x1`` without a flavour. The query
+  chose SL for both, the flavour that the design uses most for them.
+* The group area comes from the LEF (1.46 um2, 1.52 um2 with padding),
+  as the design review corrected it (case U4).
+* A lane tile's spare flop takes the gated net that most of the tile's
+  registers use, rather than that of the nearest gate, since each lane
+  has one gate.
+* The plan expected a final utilization of about 57.3%. The layout
+  ends at 57.7% (run r22).
+* The plan expected every register to lie within 25 um of about eight
+  group centres. Counted from the placed spares, every register has at
+  least 4 spare flops within 25 um, and the median is 9.
+
 Clocks and power
 ----------------
 
 ``core_clk`` is synchronous with the resampler, and ``fab_clk`` is
 asynchronous to it.
 
-==============  =====================  ================  ================  =================
-clock           releases 1.0 and 1.1   release 1.2       release 1.3       scan shift
-==============  =====================  ================  ================  =================
-``core_clk``    909 ps (1.1 GHz)       833 ps (1.2 GHz)  909 ps            10 ns
-``fab_clk``     1,250 ps (800 MHz)     1,250 ps          1,250 ps          10 ns
-==============  =====================  ================  ================  =================
+==============  ==========================  ================  ================  =================
+clock           releases 1.0, 1.1 and 1.4   release 1.2       release 1.3       scan shift
+==============  ==========================  ================  ================  =================
+``core_clk``    909 ps (1.1 GHz)            833 ps (1.2 GHz)  909 ps            10 ns
+``fab_clk``     1,250 ps (800 MHz)          1,250 ps          1,250 ps          10 ns
+==============  ==========================  ================  ================  =================
 
 Release 1.2 has release 1.1's RTL, so every cycle count in this
 specification holds in it. It is synthesized and laid out again at
@@ -816,6 +1094,9 @@ specification holds in it. It is synthesized and laid out again at
 its own constraints of both modes. Budgets gives the times that change
 with the period. Release 1.3 runs release 1.1's RTL at three lanes, at
 the clocks and port budgets of releases 1.0 and 1.1, in its own outline.
+Release 1.4 runs release 1.1's RTL with release 1.0's constraints,
+unchanged, in release 1.0's outline, and its spare flops join the trees
+of both clocks (Spare cells).
 
 Each clock has one tree. Every clock net above the leaf drivers routes on
 M6 and M7 only, at twice the minimum spacing, and an M7 trunk takes only

@@ -29,7 +29,8 @@ r17  release 1.2, whole runs     GDS, all releases   +23.9 [7]  0      +13.1    
 r18  three-lane fab_reset trace  bench, waveforms    n/a        n/a    n/a        n/a       n/a             n/a
 r19  three-lane derivative 1.3   GDS, sign-off       +23.5      0      +12.6      30 [8]    0               46,813
 r20  release 1.3, release runs   GDS, all releases   +23.5      0      +12.6      30 [8]    0               46,813
-r21  mutant proofs, patience   mutants only        n/a        n/a    n/a        n/a       n/a             n/a
+r21  mutant proofs, patience     mutants only        n/a        n/a    n/a        n/a       n/a             n/a
+r22  release 1.4, spares         GDS, sign-off       +24.8      0      +13.0      0         0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.

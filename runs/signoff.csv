@@ -41,6 +41,20 @@ rid_imager_1_1,setup_slack_ns,0.032338
 rid_imager_1_1,synth_cells,52255
 rid_imager_1_1,timed_endpoints,51919
 rid_imager_1_1,wire_length_um,362869
+rid_imager_1_4,bench_core_cycles_per_distribution,16
+rid_imager_1_4,cell_area_um2,9135
+rid_imager_1_4,core_area_um2,30258.3
+rid_imager_1_4,die_area_um2,31811.3
+rid_imager_1_4,excepted_endpoints,2850
+rid_imager_1_4,exceptions,13
+rid_imager_1_4,hold_slack_ns,0.013013
+rid_imager_1_4,max_delays_ns,10.909
+rid_imager_1_4,period_ns,0.909
+rid_imager_1_4,power_mw,174.362
+rid_imager_1_4,setup_slack_ns,0.024776
+rid_imager_1_4,synth_cells,52255
+rid_imager_1_4,timed_endpoints,52438
+rid_imager_1_4,wire_length_um,367757
 rid_imager_lanes3,bench_core_cycles_per_distribution,11
 rid_imager_lanes3,bench_egress_occupancy_pct,100
 rid_imager_lanes3,cell_area_um2,13105.1
