@@ -11,7 +11,7 @@ release admits nothing open.
 Release 1.4
 -----------
 
-Release 1.4 is the release commit, level ``rid_imager_1_4``. It is
+Release 1.4 is commit 0d034e7, level ``rid_imager_1_4``. It is
 release 1.1's function at 909 ps and two lanes, built anew from
 synthesis to GDS with 2,009 spare cells in its base layers, so that a
 later change to that function can be made in the metal layers alone.

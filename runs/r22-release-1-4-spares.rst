@@ -109,7 +109,10 @@ counts 0/0/0, ``core_clk`` skew 9.5 ps and insertion 244.1 ps,
 1,350 to 1,351 flops and 443 (release 1.1: 1,328 to 1,329 and 423), the
 four-state run, SLVT 7.9% of 61,369 standard cells, the floorplan with
 release 1.0's macro places, the abstract, and the timing models, 4 of 4
-within. The spare check and the clock net check::
+within. The port slack check of its hand-off constraints (``make
+spares-check-sdc``) finds 2,108 port slacks in four mode and corner
+pairs within 1 ps of the sign-off constraints'. The spare check and the
+clock net check::
 
    pass  flop clocks   173 spare flops on the clocks that their tiles ask for (29 core_clk,
          64 core_clk via g_lane[0].u_lane.u_clock_gate.u_cell, 60 core_clk via

@@ -1,0 +1,47 @@
+r23: release 1.4, release runs
+==============================
+
+Release 1.4's release commit is 0d034e7. Each run below started from a
+clean checkout of it in a folder of its own, with its own build folder,
+at eight threads.
+
+Release run of the sign-off command
+-----------------------------------
+
+``make spares-gds spares-views THREADS=8`` built release 1.0, the patched
+copy and release 1.4 to GDS and views in 385 s. Then::
+
+   signoff run signoff/rid_imager_1_4.toml -D build=build -j 8 --release --out OUT
+
+ran 22 minutes (1,713 s in all) and ended::
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   PASS  goals        5 of 5 items passed
+   PASS  record
+   SIGNOFF FAIL rid_imager_1_4 (not signed off): 29 passed; failed: mutants; not applicable: lock,
+   antenna, levels, faults
+
+Every other check passed, the record check among them, so the figures
+of the clean checkout equal those of r22 in ``runs/signoff.csv``. A
+release admits nothing open, so the mutants, which are pending, fail it.
+The lock check reads the locked limits from a folder beside the
+checkout, which a checkout outside the project's own place does not
+have, so it was not applicable there. ``signoff lock`` passes in the
+project's checkout.
+
+CI
+--
+
+``.ci/run`` on a clean clone of the release commit, with an empty HOME,
+passed in 10 minutes 56 seconds with its steps three at a time, while
+the release run above shared the machine. Memory in use on the machine
+peaked at 34 GB.
+
+make signoff
+------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was started on a
+third clean checkout of the release commit. It builds and signs off all
+five releases one after another, and had not finished when this record
+was written.
