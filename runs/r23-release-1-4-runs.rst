@@ -41,7 +41,39 @@ peaked at 34 GB.
 make signoff
 ------------
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was started on a
-third clean checkout of the release commit. It builds and signs off all
-five releases one after another, and had not finished when this record
-was written.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a third clean
+checkout of the release commit from 22:19. It did not finish in this
+session. Its steps run one after another, five releases take about four
+hours, and the run was stopped at the session's end while release 1.3's
+whole sign-off was running (2 h 30 min in). The steps that ended:
+
+==========================  =====================================================
+step                        result
+==========================  =====================================================
+``whole-signoff``           SIGNOFF OPEN ``rid_imager``, 27 passed, mutants open
+``checks``                  CHECKS PASS
+``check-sdc``               PORT SLACK PASS, 2,108 slacks within 1 ps
+``eco-whole-signoff``       SIGNOFF OPEN ``rid_imager_1_1``, 28 passed, mutants
+                            open
+``eco-checks``              CHECKS PASS
+``eco-check-sdc``           PORT SLACK PASS, 2,108 slacks
+``eco-bench-cross``         ECO BENCH CROSS PASS, each bench fails on the other
+                            release's design
+``grade-whole-signoff``     SIGNOFF OPEN ``rid_imager_1200``, 28 passed, mutants
+                            open
+``grade-checks``            CHECKS FAIL: check-models, the pending arc from
+                            ``core_rst_n`` to ``in_ready`` (+2.02 ps over
+                            1.96 ps)
+``grade-check-sdc``         PORT SLACK PASS, 2,108 slacks
+==========================  =====================================================
+
+The figures that these three whole runs recorded equal the committed
+``runs/signoff.csv``. The lock check was not applicable in that checkout,
+as in the release run above. Not reached: release 1.3's whole run,
+checks and faults, all of release 1.4's steps within ``make signoff``,
+the model tests, the except-list check and the DEF sums. Release 1.4's
+steps were each run on their own on the release's layout (r22: the whole
+run with ``--record``, ``make spares-checks``, ``make spares-check-sdc``,
+the spare and clock net checks and both faults), and the DEF sums of
+releases 1.0 to 1.3 were checked by ``make release-defs`` on the flow of
+the release commit before it was made, all of them equal.
