@@ -77,7 +77,8 @@ dropped whole, and no lane sees it. Beats after the last sample beat,
 up to ``in_last``, are discarded. A cell header with a track of 12 or
 more is discarded with its packet. Dropped and discarded cells are not
 counted: the cell number and the choice of lane count accepted cells
-only.
+only. They count from reset, and in release 1.5 also from the last
+accepted geometry packet.
 
 Geometry packet
 ~~~~~~~~~~~~~~~
@@ -97,6 +98,11 @@ A geometry packet with ``N`` or ``F`` out of range is ignored whole.
 Beats after the header, up to ``in_last``, are discarded. After reset
 the registers hold ``N = 1024``, ``n0 = 0``, ``d = 1``, ``F = 512`` and
 ``adapt = 0``.
+
+In release 1.5 a geometry packet that is taken also starts the cell
+sequence again, as a reset does: the next accepted cell is cell 0 in
+``out_tuser`` and goes to lane 0. An ignored packet restarts nothing.
+Releases 1.0 to 1.4 count from reset only.
 
 Window-table packet
 ~~~~~~~~~~~~~~~~~~~
@@ -143,6 +149,8 @@ Block exponent and output bins section gives both rules to the bit.
 bits       field
 =========  ===================================================
 47:45      cell number modulo 8, counting accepted cells from reset
+           (release 1.5: from the later of reset and the last accepted
+           geometry packet)
 44:40      exponent ``E2`` of the ``n2`` distribution
 39:35      exponent ``E1`` of the ``n1`` distribution
 34:25      instant ``n2``
@@ -165,6 +173,20 @@ window-table write and a score read            cannot meet: the table packet wai
                                                has finished its earlier cells
 geometry packet and cells in flight            cells already accepted keep the geometry they were
                                                accepted with; later cells take the new one
+geometry packet and the cell count             release 1.5: the next accepted cell is cell 0 on lane 0;
+                                               cells already accepted keep their numbers and lanes, and
+                                               each lane keeps its own buffer order
+geometry header on a cell's load edge          release 1.5: a header that follows the cell's ``in_last``
+                                               beat at once is taken on the edge that loads the cell;
+                                               that cell keeps its number and lane, and the next
+                                               accepted cell is cell 0 on lane 0, since the restart
+                                               takes priority over the increment of the number
+restart after a multiple of eight cells        release 1.5: the same numbers as a wrap of the count, so
+                                               the number alone does not mark the new geometry
+geometry packet before each of two cells       release 1.5: both are cell 0 on lane 0; the lane sends the
+                                               second cell's frames after the first's, with the frame
+                                               index from 0 again
+ignored geometry packet between cells          restarts nothing; the count goes on as if it were absent
 two lanes finishing beats in one cycle         egress holds both and writes them in turn within
                                                eight cycles; slot order is allocation order
 two lanes asking for the last free slot        the lower-numbered lane gets it, the other stalls

@@ -15,7 +15,10 @@ is a three-lane derivative, release 1.1 at ``LANES = 3`` with 26 macros,
 laid out in an outline of its own as the level ``rid_imager_lanes3``.
 Release 1.4 is release 1.1 at 909 ps, laid out again in release 1.0's
 outline with spare cells in its base layers for later metal-only
-changes, as the level ``rid_imager_1_4``.
+changes, as the level ``rid_imager_1_4``. Release 1.5, the level
+``rid_imager_1_5``, is release 1.4 with one change of function made in
+the metal layers alone: an accepted geometry packet starts the cell
+sequence again (Ingress).
 
 Ports, packet formats and registers are given in the interface guide.
 This guide gives the function, the arithmetic to the bit, the units and
@@ -397,6 +400,47 @@ cell header (``in_ready`` low) while that lane has no free history
 buffer. A lane copies the geometry registers when it takes a cell, so a
 geometry packet applies to every cell that follows it in the stream.
 
+Releases 1.0 to 1.4 count the cells from reset only, both for the lane
+and for the cell number in ``out_tuser`` (modulo 8). In release 1.5 an
+accepted geometry packet starts the sequence again, as a reset does. The
+first cell accepted after it is cell 0 and goes to lane 0, and the
+number and the lane keep counting the same cells, so ``k`` counts from
+the later of the reset and the last accepted geometry packet. The fabric
+can thus start its bookkeeping of cells again at each new geometry
+without a reset of the block. A geometry packet that is ignored for an
+out-of-range ``N`` or ``F`` restarts nothing, and dropped and discarded
+cells are not counted in any release. Each lane keeps its own ping-pong
+buffer order through a restart.
+
+The restart leads to three cases that you must allow for in release 1.5.
+The interface guide lists them with the other requests that meet.
+
+* A restart after a multiple of eight cells gives the same numbers as a
+  wrap of the count, so the number alone does not mark a new geometry.
+* When a geometry packet comes before each of two cells, both are cell 0
+  on lane 0. The lane sends the second cell's frames after all of the
+  first cell's, and the frame index starts again at 0.
+* A lane takes the cell's number when the cell is loaded, one edge after
+  its last sample beat, and the lane choice advances on that beat. When
+  the beat carries ``in_last`` and the geometry header follows at once,
+  the header is taken on the edge of the load. The loaded cell keeps the
+  number and lane that it was accepted with, and the next accepted cell
+  is cell 0 on lane 0, because the restart takes priority over the
+  increment of the number. The lane choice advances only while a cell's
+  samples are taken and the restart comes only at a header, so those two
+  never meet.
+
+Release 1.5's testbench checks the number and lane of the first cell
+after an accepted geometry packet, after an ignored one, after eight
+cells, with a packet before each of two cells and with the header on the
+load's edge, in its ``config`` run. A lane shows at the ports only in the
+order of the packets, since a lane sends its cells one after another, so
+each case is built so that a cell on the wrong lane would arrive among
+the frames of another cell. ``make metal-bench`` runs every run of this
+testbench, and ``make metal-bench-cross`` shows that release 1.4's
+testbench fails on release 1.5's sources and release 1.5's testbench on
+release 1.4's.
+
 A window-table packet is held at its header until every lane has
 finished all earlier cells. Its entries are then written into every
 lane's table, one per beat. No score read can therefore meet a table
@@ -407,8 +451,8 @@ past the end of their vectors. The lane pointer, which names the lane
 for the next cell, picks one of three fill-buffer bits and one of six
 buffer-full flags, and as a two-bit value it could name a fourth lane.
 It leaves reset at 0, moves only when a cell is complete and returns to
-0 after lane ``LANES - 1``, so it never holds 3, and the warning is
-harmless.
+0 after lane ``LANES - 1`` (and, in release 1.5, at an accepted geometry
+packet), so it never holds 3, and the warning is harmless.
 
 Egress
 ~~~~~~
