@@ -96,6 +96,100 @@ def tile_order(tile):
     return tuple(int(number) for number in tile.split("_")[1:])
 
 
+def family(master):
+    """The function of a master without its drive and flavour, such as NAND2."""
+    match = re.match(r"^([A-Z]+\d*)x\d", master)
+    return match[1] if match else master
+
+
+def scan_only(layout, net, depth=0):
+    """Whether a flop output reaches nothing but scan inputs and scan outputs, through buffers and inverters."""
+    for instance, pin in layout.design["nets"][net][0]:
+        if instance == "PIN":
+            if not pin.startswith("scan_out"):
+                return False
+        elif pin == "SI" or layout.driver_of.get(net) == (instance, pin):
+            continue
+        elif layout.role(instance) in ("buffer", "inverter") and depth < 8 and (instance, "Y") in layout.net_of:
+            if not scan_only(layout, layout.net_of[instance, "Y"], depth + 1):
+                return False
+        else:
+            return False
+    return True
+
+
+def used_spares(layout):
+    """{spare: reasons} of the spares that a change has taken: an input off the group's tie net, or an output
+    that drives something. A flop counts its D pin and what its output reaches besides the scan chain, a TIELO
+    the pins it ties outside its group."""
+    nets = layout.design["nets"]
+    used = {}
+    for name, (tile, kind, _) in layout.spares.items():
+        tie, reasons = f"{tile}_tie", []
+        for pin, direction in sorted(layout.masters[layout.components[name][0]][2].items()):
+            net = layout.net_of.get((name, pin))
+            if kind == "tielo" and direction == "OUTPUT":
+                outside = [f"{instance} {load}" for instance, load in nets.get(net, ([], []))[0]
+                           if instance != name and layout.spares.get(instance, ("",))[0] != tile]
+                if net != tie or outside:
+                    reasons.append(f"{pin} ties {', '.join(outside) or net}")
+            elif direction == "INPUT" and (kind != "flop" or pin == "D") and net != tie:
+                reasons.append(f"{pin} on {net or 'no net'}")
+            elif direction == "OUTPUT" and net and kind == "flop" and not scan_only(layout, net):
+                reasons.append(f"{pin} drives {net} beyond the scan chain")
+            elif direction == "OUTPUT" and net and kind != "flop" and len(nets[net][0]) > 1:
+                reasons.append(f"{pin} drives {net}")
+        if reasons:
+            used[name] = reasons
+    return used
+
+
+def spare_function(layout, name):
+    """What a used spare computes, from the nets on its pins, a tied input as 0."""
+    tile, kind, _ = layout.spares[name]
+    master = layout.components[name][0]
+    pins = layout.masters[master][2]
+    tie = f"{tile}_tie"
+
+    def net(pin):
+        value = layout.net_of.get((name, pin), "open")
+        return "0" if value == tie and kind != "tielo" else value
+
+    outputs = [pin for pin, direction in sorted(pins.items()) if direction == "OUTPUT"]
+    if kind == "tielo":
+        return " ".join(f"{net(pin)} = 0" for pin in outputs)
+    if kind == "flop":
+        return f"{net('QN')} = SDFH(D {net('D')}) on {layout.clock(name)}, inverted"
+    inputs = [net(pin) for pin, direction in sorted(pins.items()) if direction == "INPUT"]
+    return " ".join(f"{net(pin)} = {family(master)}({', '.join(inputs)})" for pin in outputs)
+
+
+def registers_reached(layout, used, name, through=()):
+    """The register D pins that a used spare drives, directly or through further used gates, at most two in all."""
+    reached = []
+    nets = layout.design["nets"]
+    pins = layout.masters[layout.components[name][0]][2]
+    for pin in sorted(pin for pin, direction in pins.items() if direction == "OUTPUT"):
+        net = layout.net_of.get((name, pin))
+        for instance, load in nets.get(net, ([], []))[0] if net else []:
+            if instance in ("PIN", name):
+                continue
+            spare = layout.spares.get(instance)
+            if spare and instance not in used:
+                continue
+            if layout.role(instance) in ("scan flop", "register"):
+                if load == "D":
+                    reached.append(f"{instance} D" + "".join(f" through {gate}" for gate in through))
+            elif spare and spare[1] not in ("flop", "tielo") and not through:
+                reached += registers_reached(layout, used, instance, (instance,))
+    return sorted(set(reached))
+
+
+def aligned(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+
+
 def percentile(values, share):
     """Nearest-rank percentile of sorted values."""
     return values[max(0, math.ceil(share * len(values)) - 1)]
@@ -142,9 +236,12 @@ def main():
         print(f"spare table: no spare cells in {args.def_file}")
         return 1
     places, lengths, broken = layout.chains()
+    used = used_spares(layout)
 
-    # Write a row for each spare, by tile and instance
+    # Write a row for each spare, by tile and instance, and its use once a change has taken any
     rows = [("# tile", "kind", "instance", "x (um)", "y (um)", "clock net", "clock", "chain", "position")]
+    if used:
+        rows[0] += ("use",)
     clocks = collections.Counter()
     for name in sorted(spares, key=lambda name: (tile_order(spares[name][0]), name)):
         tile, kind, _ = spares[name]
@@ -157,14 +254,31 @@ def main():
             rows.append((tile, kind, name, *place, layout.net_of.get((name, "CLK"), "none"), clock, str(chain), str(position)))
         else:
             rows.append((tile, kind, name, *place, "-", "-", "-", "-"))
-    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+        if used:
+            rows[-1] += ("used" if name in used else "free",)
+    lines = aligned(rows)
+
+    # Describe each used spare
+    section = []
+    if used:
+        section.append(f"# Used spares ({len(used)}): the nets on their pins, their function and the register D pins "
+                       "that they reach through at most two used spares")
+        for name in sorted(used, key=lambda name: (tile_order(spares[name][0]), name)):
+            master, x, y, _ = layout.components[name]
+            pins = sorted(layout.masters[master][2].items())
+            reached = registers_reached(layout, used, name)
+            connected = ", ".join(f"{pin} {layout.net_of.get((name, pin), 'open')}" for pin, direction in pins
+                                  if direction in ("INPUT", "OUTPUT"))
+            section += [f"used {name}, {spares[name][1]} at ({x / layout.dbu:.3f}, {y / layout.dbu:.3f})",
+                        f"  pins       {connected}",
+                        f"  function   {spare_function(layout, name)}",
+                        f"  registers  {', '.join(reached) or 'none'}"]
 
     # Count the spares around every register, spare flops aside
     registers = [name for name, (master, x, *_) in layout.components.items()
                  if layout.role(name) in ("scan flop", "register") and name not in spares and x is not None]
     classes = [(name, "flop" if kind == "flop" else "gate") for name, (_, kind, _) in spares.items()
-               if kind != "tielo" and layout.components[name][1] is not None]
+               if kind != "tielo" and layout.components[name][1] is not None and name not in used]
     fab_flops = [(name, "fab flop") for name, kind in classes if kind == "flop" and layout.clock(name) == "fab_clk"]
     counts = coverage(layout, registers, classes + fab_flops)
     west, east = layout.core_edges()
@@ -175,8 +289,12 @@ def main():
                "spare flop clocks: " + ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks.items())),
                "scan chain lengths: " + " ".join(str(lengths[chain]) for chain in CHAINS)
                + (f", chains {' '.join(map(str, broken))} miss their scan output" if broken else "")]
+    if used:
+        kinds = collections.Counter(spares[name][1] for name in used)
+        summary.append(f"used spares: {len(used)}, " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     summary.append(f"coverage: spare flops and gates (TIELO aside) within {REACH_UM:g} um of each register, "
-                   "centre to centre, spare flops not counted as registers")
+                   "centre to centre, spare flops not counted as registers"
+                   + (f", the {len(used)} used spares not counted" if used else ""))
     for label, group, kind in [("all", registers, "flop"), ("all", registers, "gate"),
                                (f"west and east {EDGE_UM:g} um", edge, "flop"), (f"west and east {EDGE_UM:g} um", edge, "gate"),
                                ("fab_clk", fab, "fab flop")]:
@@ -192,8 +310,12 @@ def main():
     with open(args.out, "w") as table:
         table.write(f"# Spare cells of {args.def_file}, place is the lower left corner\n")
         table.write("\n".join(lines) + "\n\n")
+        if section:
+            table.write("\n".join(section) + "\n\n")
         table.write("".join(f"# {line}\n" for line in summary))
     print(f"spare table: wrote {len(spares)} rows to {args.out}")
+    for line in section:
+        print(f"spare table: {line}")
     for line in summary:
         print(f"spare table: {line}")
 
