@@ -11,7 +11,8 @@ same way before its implementation, and its cases follow as S1 to S5.
 The plan of release 1.3, the three-lane derivative, was reviewed in the
 same way, and its cases follow as T1 to T3. The spare-cell plan of
 release 1.4 was reviewed in the same way, and its cases follow as U1 to
-U4.
+U4. The metal-only change of release 1.5 was reviewed in the same way,
+and its cases follow as W1 to W3.
 Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -307,3 +308,49 @@ Bench runs are named by their ``+test`` argument.
        figures of the specification (Floorplan and Spare cells): 153
        groups, 230.4 um2 of spares and a final utilization of 57.7%
        (run r22)
+   * - W1
+     - At two lanes, after a geometry packet cells A, B and C are numbered
+       0, 1 and 2 on lanes 0, 1 and 0, so the lane pointer then names
+       lane 1. A second geometry packet clears the number only, so cell
+       D is cell 0 on lane 1, the testbench files D's packets under lane
+       0, and two cells in flight on different lanes can carry the same
+       number with their frames interleaved.
+     - high
+     - The restart clears the lane pointer too, so the first cell after
+       a geometry packet is cell 0 on lane 0, as after a reset. The
+       specification states that a restart after a multiple of eight
+       cells looks like a wrap and that two cells each after a geometry
+       packet are both cell 0 on lane 0, told apart by the frame index.
+     - the release 1.5 testbench's geometry cases in its ``config`` run
+       and ``make metal-bench-cross``, where release 1.4's testbench
+       fails on release 1.5's sources and release 1.5's on release
+       1.4's; the equivalence check of release 1.5's whole sign-off
+       against its resynthesized sources, with the lane pointer among
+       the four changed registers (run r24)
+   * - W2
+     - The DEF sums held releases 1.0 to 1.3 only, and the layout stamps
+       took the thread count of the make call (4 by default, release 1.4
+       was built at 8). A rebuild of release 1.4 that places one cell
+       differently gives release 1.5 another base, the frozen check
+       compares against that same rebuild and passes, and a comparison
+       of two rebuilt GDS files shows only metal layers, so the change
+       would not fit chips on release 1.4's masks.
+     - medium
+     - Release 1.4's final DEF joins the sums, the metal-only stage
+       starts only once that DEF matches its sum, each release's
+       settings pin the thread count that it was released at, and the
+       mask list is taken against release 1.4's GDS streamed from the
+       held DEF.
+     - ``make release-defs`` with release 1.4's sum, and the stage's
+       ``metal-base`` step, which stops when the DEF differs (run r24)
+   * - W3
+     - The spare script marks every spare gate, tie cell and tie net
+       dont_touch, so the stage's first disconnect of a spare input from
+       its tie stops with a database error, and so does the connection
+       of a used output.
+     - low
+     - The stage clears the flag on the used spares and their tie nets,
+       edits, and sets it again on the tie nets.
+     - the stage's run record: eight spares and four tie nets cleared,
+       all 153 tie nets and the 1,828 free spare gates marked again in
+       the final database (run r24)

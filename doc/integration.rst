@@ -521,6 +521,44 @@ around the change, below the lane's clock gate for a register in a
 lane. The Ipatinga-RID specification, section Spare cells, gives the
 tiles, the groups, the coverage and this choice in full.
 
+Release 1.5 on release 1.4's masks
+----------------------------------
+
+Release 1.5 is made in the metal layers alone, on release 1.4's routed
+layout, so a chip on release 1.4's base masks can take it. Its outline,
+pins, pin order, cells, places and clock tree are release 1.4's, and the
+sign-off's frozen check holds them to release 1.4's final DEF with M6 to
+M9 and V5 to V9 unchanged (run r24). Eight spare gates are in use and
+17 nets have new wiring. The views of release 1.5 are in
+``metal/views/`` and its build in ``build/metal``.
+
+``make metal-mask-list`` compares release 1.5's GDS with release 1.4's
+GDS, streamed from release 1.4's final DEF as ``make release-defs`` holds
+it to its sum, layer by layer. It gives these masks in run r24:
+
+==========================  ================================================
+masks                       layers (GDS layer/datatype)
+==========================  ================================================
+changed (8)                 M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0),
+                            V3 (35/0), M4 (40/0), V4 (45/0), M5 (50/0)
+shared, base layers         well, fin, GATE, GCut, Active, Nselect,
+                            Pselect, LIG, LISD, V0, SDT, SLVT, LVT,
+                            BOUNDARY
+shared, metal               M1 (19/0), V5 to V8, M6 to M9, and every pin
+                            and label layer
+==========================  ================================================
+
+M1 keeps its mask although the new vias land on it: each V1 of the
+change lands on a cell pin, whose M1 shape already covers the via's
+landing, so the merged M1 geometry is the same. To move a chip from
+release 1.4 to release 1.5 you therefore remake the eight masks from V1
+to M5.
+
+The spare table of release 1.5 (``make metal-spare-table``) lists the
+used spares with their function, and counts again the free spares that
+are left around every register. ``make metal-picture-used`` draws the
+used spares and the new wiring.
+
 What was not checked
 --------------------
 
@@ -537,5 +575,6 @@ What was not checked
   your grid.
 * Capture at the functional clock rates is not timed in test mode, and no
   test patterns or fault coverage come with the block.
-* No change has been made on release 1.4's spares yet, so none has been
-  timed or simulated with a spare in use.
+* Release 1.5's change was timed and proved equal to its RTL on the
+  routed layout, and its testbench ran on the RTL and on the netlist, but
+  no other change on the spares has been tried.

@@ -1,12 +1,44 @@
 Release notes
 =============
 
-Releases 1.0, 1.1, 1.2 and 1.4 share one footprint: outline, pin
-positions and macro places. No release is signed off. Each whole
-sign-off run (r13, r15, r17, r19, r20, r22) gives SIGNOFF OPEN with the
+Releases 1.0, 1.1, 1.2, 1.4 and 1.5 share one footprint: outline, pin
+positions and macro places, and release 1.5 shares release 1.4's base
+masks. No release is signed off. Each whole
+sign-off run (r13, r15, r17, r19, r20, r22, r24) gives SIGNOFF OPEN with the
 items that ``signoff/pending`` lists open, and the release run of the
 sign-off command gives SIGNOFF FAIL for those items alone, because a
 release admits nothing open.
+
+Release 1.5
+-----------
+
+Release 1.5, level ``rid_imager_1_5``, is release 1.4 with one change of
+function made in the metal layers alone, so that a chip on release
+1.4's base masks can take it. An accepted geometry packet starts the
+cell sequence again, as a reset does: the next accepted cell is cell 0
+in ``out_tuser`` and goes to lane 0 (specification, Ingress, and the
+interface guide's table of requests that meet). Its RTL, model and
+testbench patches are in ``eco/restart/``, applied to release 1.1's
+patched copy, its settings and views in ``metal/`` and its build in
+``build/metal``. Its figures come from run r24.
+
+* The stage starts from release 1.4's routed database once ``make
+  release-defs`` or ``make metal-base`` has held its DEF to the released
+  sum. It finds the three ``cell_number`` registers, the lane pointer and
+  the geometry load enable by query, and clears each next state with
+  the enable through an INV and a NOR2 spare, eight spares within
+  10.1 um of their registers.
+* No cell is added, removed, moved or resized. 17 nets are rerouted on
+  M2 to M5 in a session that holds every other net, and M6 to M9 are
+  release 1.4's. The masks that change are M2 to M5 and V1 to V4.
+* Setup and hold are release 1.4's (+24.8 ps at SS and +13.0 ps at FF),
+  and the paths through the used spares have +187.1 ps and +88.0 ps.
+* The design review lists the three cases of the change's review as W1
+  to W3.
+
+The whole sign-off of run r24 gives SIGNOFF OPEN with the mutants alone
+open, with release 1.0's five survivors. The frozen check, equivalence
+against the resynthesized sources and all nine goals pass.
 
 Release 1.4
 -----------

@@ -55,6 +55,20 @@ rid_imager_1_4,setup_slack_ns,0.024776
 rid_imager_1_4,synth_cells,52255
 rid_imager_1_4,timed_endpoints,52438
 rid_imager_1_4,wire_length_um,367757
+rid_imager_1_5,bench_core_cycles_per_distribution,16
+rid_imager_1_5,cell_area_um2,9135
+rid_imager_1_5,core_area_um2,30258.3
+rid_imager_1_5,die_area_um2,31811.3
+rid_imager_1_5,excepted_endpoints,2850
+rid_imager_1_5,exceptions,13
+rid_imager_1_5,hold_slack_ns,0.013013
+rid_imager_1_5,max_delays_ns,10.909
+rid_imager_1_5,period_ns,0.909
+rid_imager_1_5,power_mw,174.362
+rid_imager_1_5,setup_slack_ns,0.024776
+rid_imager_1_5,synth_cells,51839
+rid_imager_1_5,timed_endpoints,52438
+rid_imager_1_5,wire_length_um,367904
 rid_imager_lanes3,bench_core_cycles_per_distribution,11
 rid_imager_lanes3,bench_egress_occupancy_pct,100
 rid_imager_lanes3,cell_area_um2,13105.1
