@@ -33,9 +33,9 @@ SYNTH_STAGES='$(SYNTH_DIR)/stages' \
 gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 endef
 
-# Run one layout script, logging into a folder
+# Run one layout script, logging into a folder, at thread count $(4), or at THREADS without one
 define run-layout
-laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(1)/$(2).log $(3)
+NUM_CORES=$(or $(4),$(THREADS)) laypnr -no_init -no_splash -exit -threads $(or $(4),$(THREADS)) -log $(1)/$(2).log $(3)
 endef
 
 # Write the reference of the RTL, with the scan outputs that only the layout drives left out
