@@ -51,7 +51,12 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
 PLACED_DEF     := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 
-# Settings of a speed grade's flow, as OpenROAD flow variables; the releases have none
+# Thread count of the layout and ECO stages. The router's and placer's results depend on it, so each
+# release pins the count that it was released at: release 1.0 here, the others in their flow settings.
+# THREADS sets only the parallelism of synthesis, benches, checks and sign-off runs.
+LAYOUT_THREADS := 8
+
+# Settings of a later release's flow, as OpenROAD flow variables; release 1.0 has none
 FLOW_SETTINGS ?=
 ifneq ($(FLOW_SETTINGS),)
 include $(FLOW_SETTINGS)
@@ -64,12 +69,16 @@ include tools/tools.mk
 all: place
 
 # Content stamps: a stamp file changes only when the hash of its inputs
-# does, so that a stage is redone for new content and never for a new date
+# does, so that a stage is redone for new content and never for a new date.
+# Two makes may check one stamp at once, so each hashes into a file of its own
+# and renames it over the stamp, which no reader then sees half written.
+# The stamp stands in $(STAMPS), or in folder $(4) where one is given.
 define stamp-rule
-$(STAMPS)/$(1).sha256: $(2) FORCE
+$(or $(4),$(STAMPS))/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	{ sha256sum $$(filter-out FORCE,$$^); echo '$(3)'; } | sha256sum > $$$$new || { rm -f $$$$new; exit 1; }; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else chmod 644 $$$$new; mv -f $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Unpack the kit's Liberty
@@ -94,7 +103,7 @@ $(eval $(call stamp-rule,rules,scripts/rules/build_rules.tcl tools/tools.mk,$(TO
 $(RULES_DIR)/rules.tcl: $(STAMPS)/rules.sha256
 	@echo "rules: building from the kit"
 	@mkdir -p $(RULES_DIR)
-	$(call run-layout,$(RULES_DIR),rules,scripts/rules/build_rules.tcl)
+	$(call run-layout,$(RULES_DIR),rules,scripts/rules/build_rules.tcl,$(LAYOUT_THREADS))
 
 rules: $(RULES_DIR)/rules.tcl
 
@@ -128,11 +137,11 @@ previous := $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUT_$(stage) := $(previous))$(eval previous := $(LAYOUT_DIR)/$(stage).odb))
 
 define layout-stage
-$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(filter place,$(1)),$(SPARE_SCRIPT)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(THREADS)))
+$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(filter place,$(1)),$(SPARE_SCRIPT)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(LAYOUT_THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 $(RULES_DIR)/rules.tcl $(call stage-libs,$(1))
 	@echo "layout: $(1)"
 	@mkdir -p $(LAYOUT_DIR)/reports
-	INPUT_DB=$(INPUT_$(1)) OUTPUT_DB=$$@ $$(call run-layout,$(LAYOUT_DIR),$(1),flow/$(1).tcl)
+	INPUT_DB=$(INPUT_$(1)) OUTPUT_DB=$$@ $$(call run-layout,$(LAYOUT_DIR),$(1),flow/$(1).tcl,$(LAYOUT_THREADS))
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout-stage,$(stage))))
 
@@ -188,14 +197,15 @@ picture: $(FINAL_DEF)
 
 # Skew and insertion delay of each clock domain on the final database
 clocks: $(FINAL_ODB)
-	CHECK_DB=$< $(call run-layout,$(LAYOUT_DIR),check_clock,scripts/check_clock.tcl)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$< $(call run-layout,$(CHECK_DIR),check_clock,scripts/check_clock.tcl)
 
 # Placed design: the placement stage writes its DEF beside its database
 $(PLACED_DEF): $(LAYOUT_DIR)/place.odb ;
 
 $(PLACED_NETLIST): $(LAYOUT_DIR)/place.odb
 	@echo "layout: netlist of the placed design"
-	INPUT_DB=$< NETLIST_OUT=$@ $(call run-layout,$(LAYOUT_DIR),export,tools/export.tcl)
+	INPUT_DB=$< NETLIST_OUT=$@ $(call run-layout,$(LAYOUT_DIR),export,tools/export.tcl,$(LAYOUT_THREADS))
 
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 
@@ -265,7 +275,7 @@ model-test:
 	BUILD_DIR=$(abspath $(BUILD)/model_test) tests/model/run.sh
 
 ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test grade-signoff-ci lanes3-signoff-ci \
-	spares-signoff-ci
+	spares-signoff-ci metal-signoff-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib \
@@ -284,52 +294,119 @@ scan-shift: $(FINAL_ODB)
 vt: $(FINAL_DEF)
 	python3 scripts/check_vt.py --def $(FINAL_DEF)
 
-# Run every own check on the layout as built, without rebuilding it, and name those that fail
+# Run every own check on the layout as built, without rebuilding it, and name those that fail. The
+# views go first: they follow the final layout's content, so a new layout is never checked against old views.
+OWN_CHECKS := rules-count clocks fourstate scan-shift vt check abstract check-models
+
 checks:
 	@failed=""; \
-	for check in rules-count clocks fourstate scan-shift vt check abstract check-models; do \
+	echo "checks: make views"; \
+	$(MAKE) --no-print-directory -o $(FINAL_ODB) -o $(LAYOUT_DIR)/place.odb -j 4 views || failed=" views"; \
+	for check in $(OWN_CHECKS); do \
 		echo "checks: make $$check"; \
 		$(MAKE) --no-print-directory -o $(FINAL_ODB) -o $(LAYOUT_DIR)/place.odb $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "CHECKS PASS: rules-count clocks fourstate scan-shift vt check abstract check-models"
+	echo "CHECKS PASS: views $(OWN_CHECKS)"
 
-# Run the whole sign-off of release 1.0 once its layout is built, and keep its exit status.
-# Whole runs take most of the machine's memory, so they queue on a lock that every build folder shares.
+# Whole sign-off runs take much of the machine's memory, so each holds one of SIGNOFF_SLOTS locks that
+# every build folder shares. Runs that write runs/signoff.csv (SIGNOFF_FLAGS=--record) take one at a time.
+SIGNOFF_SLOTS ?= 1
+SIGNOFF_LOCK  ?= build/.signoff.lock
+signoff-slots  = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_SLOTS))
+signoff-slot   = scripts/signoff_slot.sh $(signoff-slots) $(SIGNOFF_LOCK)
+
+# Run the whole sign-off of release 1.0 once its layout is built, and keep its exit status
 whole-signoff: gds
 	$(MAKE) --no-print-directory -j 4 views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(DESIGN)"
-	flock build/.signoff.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	$(signoff-slot) signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(DESIGN) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(DESIGN).status
 
-# Build release 1.0, the ECO of release 1.1, the 1.2 GHz grade, the three-lane derivative and
-# release 1.4 from a clean checkout to GDS, and run each one's whole sign-off, own checks and port
-# slack check of its hand-off constraints, in that order, then each of releases 1.0 and 1.1's bench
-# on the other's sources, the derivative's floorplan and bench faults, release 1.4's spare and clock
-# net checks with their faults, both model tests, release 1.1's except list and the final DEFs of
-# releases 1.0 to 1.3 against their sums, naming whatever fails; SIGNOFF_FLAGS=--record writes every
-# run's figures to runs/signoff.csv
-SIGNOFF_STEPS   := whole-signoff checks check-sdc eco-whole-signoff eco-checks eco-check-sdc eco-bench-cross \
-	grade-whole-signoff grade-checks grade-check-sdc lanes3-whole-signoff lanes3-checks lanes3-check-sdc \
-	lanes3-check-fault lanes3-fab-reset-fault spares-whole-signoff spares-checks spares-check-sdc \
-	spares-check-spares spares-check-spares-fault spares-check-clock-nets spares-check-clock-nets-fault \
-	model-test eco-model-test eco-except-check release-defs
-SIGNOFF_CONFIGS  = $(DESIGN) $(DESIGN)_1_1 $(GRADE_NAME) $(L3_NAME) $(SP_NAME)
+# Sign-off of every release, naming whatever fails; SIGNOFF_FLAGS=--record writes every run's figures
+# to runs/signoff.csv. release-defs goes first and alone: it builds every release's layout from its own
+# synthesis and holds each final DEF to its sum, and the later releases share release 1.0's layout and
+# release 1.1's patched copy. Each release's steps then run in order in signoff-RELEASE: its whole
+# sign-off, own checks and port slack check, and its own fault cases and tests. make -j N signoff runs
+# the releases side by side.
+#
+# A later release joins from its own make include, with the steps that its signoff-RELEASE runs and
+# the configuration whose status file its whole run writes:
+#   SIGNOFF_RELEASES += 1.5
+#   SIGNOFF_STEPS_1.5 := metal-whole-signoff metal-checks ...
+#   SIGNOFF_CONFIGS  += $(DESIGN)_1_5
+SIGNOFF_RELEASES  := 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_FIRST     := release-defs
+SIGNOFF_STEPS_1.0 := whole-signoff checks check-sdc model-test
+SIGNOFF_STEPS_1.1 := eco-whole-signoff eco-checks eco-check-sdc eco-bench-cross eco-model-test eco-except-check
+SIGNOFF_STEPS_1.2 := grade-whole-signoff grade-checks grade-check-sdc
+SIGNOFF_STEPS_1.3 := lanes3-whole-signoff lanes3-checks lanes3-check-sdc lanes3-check-fault lanes3-fab-reset-fault
+SIGNOFF_STEPS_1.4 := spares-whole-signoff spares-checks spares-check-sdc spares-check-spares spares-check-spares-fault \
+	spares-check-clock-nets spares-check-clock-nets-fault
+SIGNOFF_STEPS      = $(SIGNOFF_FIRST) $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_STEPS_$(release)))
+SIGNOFF_CONFIGS    = $(DESIGN) $(DESIGN)_1_1 $(GRADE_NAME) $(L3_NAME) $(SP_NAME)
 
-.NOTPARALLEL: signoff
+# Each step's log and exit status, and the run's memory samples; a dry run (make -n) keeps none
+SIGNOFF_RESULTS    := $(BUILD)/signoff/steps
+SIGNOFF_MEMORY_LOG := $(BUILD)/signoff/memory.log
+dry-run            := $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff-record      = $(if $(dry-run),/dev/null,$(SIGNOFF_RESULTS)/$(1))
+duration            = $$((($(1)) / 3600)) h $$((($(1)) % 3600 / 60)) min
+
+# Run step $(1) in a make of its own, with each line of its output led by $(2), and keep its log and status
+define signoff-step
+echo "$(2): make $(1)"; \
+$(MAKE) --no-print-directory $(1) 2>&1 | tee $(call signoff-record,$(1).log) | sed -u 's/^/[$(2)] /' \
+	&& status=0 || status=$$?; \
+echo $$status > $(call signoff-record,$(1).status); \
+[ $$status = 0 ] || failed="$$failed $(1)";
+endef
+
+.PHONY: signoff-first
+
+# The steps that go first and alone, then one release's steps in order, each naming those that fail
+signoff-first:
+	+@failed=""; $(foreach step,$(SIGNOFF_FIRST),$(call signoff-step,$(step),signoff)) \
+	[ -z "$$failed" ]
+
+signoff-1.%: FORCE
+	+@start=$$SECONDS; failed=""; \
+	for step in $(SIGNOFF_STEPS_1.$*); do \
+		$(call signoff-step,$$step,1.$*) \
+	done; \
+	echo "signoff-1.$*: $(call duration,SECONDS - start)$${failed:+, failed:$$failed}"; \
+	echo $$((SECONDS - start)) > $(call signoff-record,release-1.$*.seconds); \
+	[ -z "$$failed" ]
+
+# The memory log starts and stops with the run, and its peak is printed at the end
 signoff:
-	@rm -f $(SIGNOFF_CONFIGS:%=$(BUILD)/signoff/%.status)
-	@failed=""; \
+	@rm -rf $(SIGNOFF_RESULTS) $(SIGNOFF_CONFIGS:%=$(BUILD)/signoff/%.status)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@date +%s > $(SIGNOFF_RESULTS)/start
+	@scripts/memory_log.sh start $(SIGNOFF_MEMORY_LOG) $$PPID > /dev/null 2>&1 & echo $$! > $(SIGNOFF_RESULTS)/memory_log.pid
+	-$(MAKE) --no-print-directory signoff-first
+	-$(MAKE) --no-print-directory -k $(SIGNOFF_RELEASES:%=signoff-%)
+	@kill $$(cat $(SIGNOFF_RESULTS)/memory_log.pid) 2> /dev/null || true; \
+	seconds=$$(( $$(date +%s) - $$(cat $(SIGNOFF_RESULTS)/start) )); \
+	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: make $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		[ "$$(cat $(SIGNOFF_RESULTS)/$$step.status 2> /dev/null)" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		status=$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null || echo "not run"); \
+		status=$$(cat $(BUILD)/signoff/$$config.status 2> /dev/null || echo "not run"); \
 		echo "signoff: $$config sign-off exit status $$status"; \
 		[ "$$status" = 0 ] || failed="$$failed $$config"; \
 	done; \
+	for release in $(SIGNOFF_RELEASES); do \
+		if release_seconds=$$(cat $(SIGNOFF_RESULTS)/release-$$release.seconds 2> /dev/null); then \
+			echo "signoff: release $$release steps took $(call duration,release_seconds)"; \
+		else \
+			echo "signoff: release $$release steps not run"; \
+		fi; \
+	done; \
+	echo "signoff: wall time $(call duration,seconds) at make $(or $(filter -j%,$(MAKEFLAGS)),-j1) with $(signoff-slots) whole-run slot(s)"; \
+	echo "signoff: $$(scripts/memory_log.sh peak $(SIGNOFF_MEMORY_LOG)), see $(SIGNOFF_MEMORY_LOG)"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS: $(SIGNOFF_STEPS)"
 
@@ -341,8 +418,10 @@ include grade.mk
 include lanes3.mk
 include lanes3_bench.mk
 include spares.mk
+include metal_src.mk
+include metal.mk
 
-# The final DEFs of releases 1.0 to 1.3, which make must rebuild byte for byte
+# The final DEFs of releases 1.0 to 1.4, which make must rebuild byte for byte
 RELEASE_SUMS := runs/release-defs.sha256
 
 .PHONY: release-defs
@@ -350,5 +429,6 @@ RELEASE_SUMS := runs/release-defs.sha256
 release-defs: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.def grade-gds
 	$(MAKE) --no-print-directory lanes3-gds
+	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.def spares-gds
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(RELEASE_SUMS) \
 		|| { echo "RELEASE DEFS DIFFER from $(RELEASE_SUMS)"; exit 1; }

@@ -51,22 +51,26 @@ $(ECO_CONES): $(ECO_NETLIST) eco/cones.tcl eco/cone_ends.tcl eco.mk
 	@echo "eco: cones of the changed registers"
 	@mkdir -p $(ECO_REPORTS)
 	ECO_NETLIST=$(ECO_NETLIST) ECO_CONES=$@ ECO_TARGETS='$(ECO_TARGETS)' \
-		$(call run-layout,$(ECO_LAYOUT),cones,eco/cones.tcl)
+		$(call run-layout,$(ECO_LAYOUT),cones,eco/cones.tcl,$(LAYOUT_THREADS))
 
-# The cones on the routed release database, then fill and the rule count as the release had them
-$(eval $(call stamp-rule,eco_rounding,eco/rounding.tcl eco/cone_ends.tcl $(ECO_CONES) $(LAYOUT_DIR)/final.odb $(FLOW_HELPERS) $(ROUTE_HOOK) $(SDC_FILES) tools/tools.mk $(STAMPS)/rules.sha256,$(TOOL_VERSIONS) $(THREADS)))
+# The cones on the routed release database, then fill and the rule count as the release had them.
+# The stamp takes only the flow helpers that the ECO script sources, so that a new script in flow/
+# leaves the ECO alone.
+ECO_HELPERS := $(filter $(FLOW_HELPERS),$(addprefix flow/,$(shell grep -oh '[a-z_]*\.tcl' eco/rounding.tcl)))
+
+$(eval $(call stamp-rule,eco_rounding,eco/rounding.tcl eco/cone_ends.tcl $(ECO_CONES) $(LAYOUT_DIR)/final.odb $(ECO_HELPERS) $(ROUTE_HOOK) $(SDC_FILES) tools/tools.mk $(STAMPS)/rules.sha256,$(TOOL_VERSIONS) $(LAYOUT_THREADS)))
 
 $(ECO_LAYOUT)/rounding.odb: $(STAMPS)/eco_rounding.sha256 $(RULES_DIR)/rules.tcl $(SLOW_LIBS) $(FAST_LIBS)
 	@echo "eco: rounding cones on the release database"
 	INPUT_DB=$(LAYOUT_DIR)/final.odb OUTPUT_DB=$@ ECO_CONES=$(ECO_CONES) REPORTS_DIR=$(ECO_REPORTS) FLOW_DIR=flow \
-		$(call run-layout,$(ECO_LAYOUT),rounding,eco/rounding.tcl)
+		$(call run-layout,$(ECO_LAYOUT),rounding,eco/rounding.tcl,$(LAYOUT_THREADS))
 
-$(eval $(call stamp-rule,eco_final,flow/final.tcl scripts/rules/count_rules.tcl $(ECO_LAYOUT)/rounding.odb tools/tools.mk $(STAMPS)/rules.sha256,$(TOOL_VERSIONS) $(THREADS)))
+$(eval $(call stamp-rule,eco_final,flow/final.tcl scripts/rules/count_rules.tcl $(ECO_LAYOUT)/rounding.odb tools/tools.mk $(STAMPS)/rules.sha256,$(TOOL_VERSIONS) $(LAYOUT_THREADS)))
 
 $(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_final.sha256 $(RULES_DIR)/rules.tcl
 	@echo "eco: fill and rule count"
 	INPUT_DB=$(ECO_LAYOUT)/rounding.odb OUTPUT_DB=$@ REPORTS_DIR=$(ECO_REPORTS) \
-		$(call run-layout,$(ECO_LAYOUT),final,flow/final.tcl)
+		$(call run-layout,$(ECO_LAYOUT),final,flow/final.tcl,$(LAYOUT_THREADS))
 
 $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/final.odb ;
 
@@ -103,7 +107,7 @@ eco-check-sdc: eco-views
 eco-whole-signoff: eco-views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(DESIGN)_1_1"
-	flock build/.signoff.lock signoff run signoff/$(DESIGN)_1_1.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	$(signoff-slot) signoff run signoff/$(DESIGN)_1_1.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(DESIGN)_1_1 && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(DESIGN)_1_1.status
 
 # The ECO configuration's design and bench checks on the patched copy, for CI

@@ -34,7 +34,7 @@ grade-whole-signoff: $(GRADE_DESIGN)
 	$(grade-make) -j 4 views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(GRADE_NAME)"
-	flock build/.signoff.lock signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	$(signoff-slot) signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(GRADE_NAME) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(GRADE_NAME).status
 
 # The grade configuration's design and bench checks, for CI

@@ -98,7 +98,7 @@ lanes3-whole-signoff: $(L3_DESIGN)
 	$(lanes3-make) -j 4 views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(L3_NAME)"
-	flock build/.signoff.lock signoff run signoff/$(L3_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	$(signoff-slot) signoff run signoff/$(L3_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(L3_NAME) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(L3_NAME).status
 
 # The derivative's design and bench checks, for CI

@@ -90,7 +90,7 @@ metal-whole-signoff: $(MT_LAYOUT)/final.gds $(MS_DESIGN) $(MS_NETLIST)
 	$(metal-make) -j 4 views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(MT_NAME)"
-	flock build/.signoff.lock signoff run signoff/$(MT_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	$(signoff-slot) signoff run signoff/$(MT_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(MT_NAME) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(MT_NAME).status
 
 # The stage's checks must refuse a wrong enable and wiring above M5: the enable's inverse taken in
@@ -122,3 +122,11 @@ metal-splice-fault: $(MT_LAYOUT)/spliced.def tests/cases/metal_wire_on_m6.py
 	@grep "has wiring on M6" $(MT_FAULTS)/splice_fault.log
 	@echo "metal: the splice refused the wire on M6, as it must"
 include metal_records.mk
+
+# Release 1.5's steps in make signoff: its whole run, own checks and port slack, the cross benches,
+# the stage's fault cases, the spare table, the mask list with its fault case and the worst paths
+# through the used spares on the whole run's parasitics
+SIGNOFF_RELEASES  += 1.5
+SIGNOFF_STEPS_1.5 := metal-whole-signoff metal-checks metal-check-sdc metal-bench-cross metal-enable-fault \
+	metal-splice-fault metal-spare-table metal-mask-list metal-mask-list-fault metal-paths-through
+SIGNOFF_CONFIGS   += $(MT_NAME)

@@ -33,7 +33,7 @@ spares-whole-signoff: $(SP_DESIGN) $(LAYOUT_DIR)/final.def
 	$(spares-make) -j 4 views
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: whole run into $(BUILD)/signoff/$(SP_NAME)"
-	flock build/.signoff.lock signoff run signoff/$(SP_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	$(signoff-slot) signoff run signoff/$(SP_NAME).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/$(SP_NAME) && status=0 || status=$$?; echo $$status > $(BUILD)/signoff/$(SP_NAME).status
 
 # Release 1.4's design and bench checks, for CI

@@ -20,14 +20,20 @@ COMMITTED_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(VIEWS_COMMITTED)/%,$(VIEWS_DIR)/$
 
 views: $(VIEWS)
 
+# Content of the final layout that the views are written from. The checks hold the layout old
+# with -o, so that they never rebuild it, and a new layout then reaches the views only through this.
+VIEWS_STAMP := $(VIEWS_DIR)/stamps/views.sha256
+
+$(eval $(call stamp-rule,views,$(FINAL_ODB) $(FINAL_DEF),,$(VIEWS_DIR)/stamps))
+
 # Netlist and abstract
-$(VIEWS_DIR)/%.v $(VIEWS_DIR)/%.lef: $(FINAL_ODB) flow/views.tcl $(RULES_DIR)/rules.tcl
+$(VIEWS_DIR)/%.v $(VIEWS_DIR)/%.lef: $(VIEWS_STAMP) flow/views.tcl $(RULES_DIR)/rules.tcl
 	@echo "views: netlist and abstract"
 	@mkdir -p $(VIEWS_DIR)/logs
-	INPUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=physical $(call run-layout,$(VIEWS_DIR)/logs,physical,flow/views.tcl)
+	INPUT_DB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=physical $(call run-layout,$(VIEWS_DIR)/logs,physical,flow/views.tcl)
 
 # Parasitics of the final layout, with the kit's rules, which hold one model for every corner
-$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF) scripts/extract_rc.tcl flow/via_resistance.tcl
+$(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_STAMP) scripts/extract_rc.tcl flow/via_resistance.tcl
 	@echo "views: parasitics"
 	@mkdir -p $(VIEWS_DIR)/logs
 	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@ \
@@ -35,11 +41,11 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF) scripts/extract_rc.tcl flow/via_resist
 
 # Timing model of one mode at one corner, each in a session of its own
 define view-model
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FINAL_ODB) flow/views.tcl $(VIEW_SPEFS) \
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_STAMP) flow/views.tcl $(VIEW_SPEFS) \
 		$(MODEL_SDCS) $(call corner-libs,$(2)) $(MACRO_LIBS) $(MODEL_HOOK)
 	@echo "views: timing model of $(1) mode at $(2)"
 	@mkdir -p $(VIEWS_DIR)/logs
-	INPUT_DB=$$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEW_SPEFS) \
+	INPUT_DB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEW_SPEFS) \
 		SDC_FILE=$(VIEWS_DIR)/model/$(1).sdc VIEWS_MODEL_HOOK=$(MODEL_HOOK) \
 		$$(call run-layout,$(VIEWS_DIR)/logs,model_$(1)_$(2),flow/views.tcl)
 endef
@@ -50,7 +56,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 HANDOFF_SPEF ?= $(VIEW_SPEFS)
 
 define view-sdc
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(FINAL_DEF) $(HANDOFF_SPEF) $(SDC_FILES) \
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(VIEWS_STAMP) $(HANDOFF_SPEF) $(SDC_FILES) \
 		scripts/handoff_sdc.tcl $(call corner-libs,$(2)) $(MACRO_LIBS)
 	@echo "views: constraints of $(1) mode at $(2)"
 	@mkdir -p $(VIEWS_DIR)/logs

@@ -1,5 +1,8 @@
 # Flow settings of the 1.2 GHz grade
 
+# Layout: the thread count that the release was laid out at, which its layout depends on
+LAYOUT_THREADS := 8
+
 # Floorplan: release 1.0's die and core, in um
 export DIE_AREA  := 0 0 146.178 217.62
 export CORE_AREA := 2.16 2.16 144.018 215.46

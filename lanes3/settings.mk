@@ -1,5 +1,8 @@
 # Flow settings of the three-lane derivative
 
+# Layout: the thread count that the release was laid out at, which its layout depends on
+LAYOUT_THREADS := 8
+
 # Floorplan: the outline that the first synthesis sized (52% starting utilization, 1.5:1), held from then on, in um
 export DIE_AREA  := 0 0 177.282 264.06
 export CORE_AREA := 2.16 2.16 175.122 261.9
