@@ -311,7 +311,11 @@ checks:
 
 # Whole sign-off runs take much of the machine's memory, so each holds one of SIGNOFF_SLOTS locks that
 # every build folder shares. Runs that write runs/signoff.csv (SIGNOFF_FLAGS=--record) take one at a time.
+# With more slots than one, a run starts only SIGNOFF_STAGGER_S after the last one started and with
+# SIGNOFF_FREE_GB of memory free, since a run's first minutes take the most (25 GB at 61,000 cells, r24).
 SIGNOFF_SLOTS ?= 1
+export SIGNOFF_STAGGER_S ?= 600
+export SIGNOFF_FREE_GB ?= 26
 SIGNOFF_LOCK  ?= build/.signoff.lock
 signoff-slots  = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_SLOTS))
 signoff-slot   = scripts/signoff_slot.sh $(signoff-slots) $(SIGNOFF_LOCK)
