@@ -5,7 +5,9 @@ Every release of ``rid_imager`` is built from this checkout. Release 1.0
 is synthesized and laid out from the RTL in ``rtl/``. Release 1.1 is a
 patched copy of those sources, taken as an ECO on release 1.0's routed
 database. Releases 1.2, 1.3 and 1.4 are built from their own synthesis of
-that patched copy, with their own settings. Each stage of the flow keeps a
+that patched copy, with their own settings. Release 1.5 is a metal-only
+change on release 1.4's routed database, with its own patches on that
+copy in ``eco/restart/``. Each stage of the flow keeps a
 content stamp, so a stage is redone when the content of its inputs
 changes and never for a file's date alone.
 
@@ -17,6 +19,7 @@ release   sign-off level          build folder         layout target          fl
 1.2       ``rid_imager_1200``     ``build/grade1200``  ``make grade-gds``     ``grade1200/settings.mk``
 1.3       ``rid_imager_lanes3``   ``build/lanes3``     ``make lanes3-gds``    ``lanes3/settings.mk``
 1.4       ``rid_imager_1_4``      ``build/spares``     ``make spares-gds``    ``spares/settings.mk``
+1.5       ``rid_imager_1_5``      ``build/metal``      ``make metal-gds``     ``metal/settings.mk``
 ========  ======================  ===================  =====================  ========================
 
 Setting up
@@ -101,7 +104,7 @@ fails. It runs in two parts:
    holds its DEF to its sum. The later releases share release 1.0's
    layout and release 1.1's patched copy, so these are built once, before
    any release's steps start.
-2. One target for each release, ``signoff-1.0`` to ``signoff-1.4``, each
+2. One target for each release, ``signoff-1.0`` to ``signoff-1.5``, each
    running its steps in order.
 
 ============  ==============================================================
@@ -118,6 +121,11 @@ signoff-1.4   ``spares-whole-signoff``, ``spares-checks``,
               ``spares-check-sdc``, ``spares-check-spares``,
               ``spares-check-spares-fault``, ``spares-check-clock-nets``,
               ``spares-check-clock-nets-fault``
+signoff-1.5   ``metal-whole-signoff``, ``metal-checks``, ``metal-check-sdc``,
+              ``metal-bench-cross``, ``metal-enable-fault``,
+              ``metal-splice-fault``, ``metal-spare-table``,
+              ``metal-mask-list``, ``metal-mask-list-fault``,
+              ``metal-paths-through``
 ============  ==============================================================
 
 Each ``*-whole-signoff`` step streams the GDS, writes the views and runs
@@ -141,7 +149,10 @@ holds one of ``SIGNOFF_SLOTS`` slots (1 unless you give it) before it
 starts. The slots are lock files beside the link ``build/``, which every
 build folder shares, and a run that finds every slot taken waits for
 one. Runs with ``--record`` take one slot at a time whatever you give,
-because each writes ``runs/signoff.csv``.
+because each writes ``runs/signoff.csv``. With more than one slot, a run
+starts only ``SIGNOFF_STAGGER_S`` seconds (600) after the last one
+started and once ``SIGNOFF_FREE_GB`` (26) of memory is free, because a
+whole run takes the most memory, about 25 GB, in its first minutes.
 
 While it runs, ``make signoff`` samples the machine's memory every 30 s
 into ``build/signoff/memory.log``, with the count of whole runs going at
@@ -173,7 +184,7 @@ target                            what it does
 ``make signoff``                  every release's layout, whole sign-off, own
                                   checks and faults, side by side with ``-j N``
 ``make signoff-1.0`` to           one release's sign-off steps (start several
-``make signoff-1.4``              only after ``make release-defs``)
+``make signoff-1.5``              only after ``make release-defs``)
 ``make views``                    netlist, abstract, parasitics, timing models and
                                   constraints of both modes into ``build/views``
 ``make views-commit``             copies the small views into ``views/``
@@ -233,6 +244,25 @@ target                            what it does
 ``make spares-check-clock-nets``  with a ``-fault`` twin that must fail
 ``make spares-congestion``        the congestion map of the placed layout
 ``make spares-picture-marked``    the routed layout with the spares marked
+``make metal-gds``                release 1.5: release 1.4's final DEF held to
+                                  its sum (``metal-base``), the spares connected,
+                                  the changed nets routed and spliced, and the GDS
+``make metal-TARGET``             ``views``, ``views-commit``, ``checks``,
+                                  ``check-sdc``, ``worst-paths`` and more on
+                                  release 1.5's layout
+``make metal-whole-signoff``      the GDS, the views and the whole sign-off of
+                                  release 1.5
+``make metal-bench``,             release 1.5's testbench runs, and each of
+``make metal-bench-cross``        releases 1.4 and 1.5's testbench on the other's
+                                  sources, which must fail
+``make metal-enable-fault``,      the stage on the enable's inverse and the splice
+``make metal-splice-fault``       on a wire on M6, each of which must fail
+``make metal-paths-through``      worst paths through the used spares
+``make metal-spare-table``        the spare table with the used spares and the
+                                  free-spare coverage
+``make metal-mask-list``          the masks that release 1.5 changes, against
+                                  release 1.4's GDS, with a ``-fault`` twin
+``make metal-picture-used``       the used spares and the changed nets' wiring
 ================================  ==================================================
 
 Each of ``check-sdc``, ``check-models``, ``abstract`` and
@@ -248,13 +278,14 @@ The whole sign-off runs end SIGNOFF OPEN with the items of
 ``signoff/pending``, which gives the reason for each:
 
 * Mutants. 25 of 30 are caught against a bar of 26 in releases 1.0,
-  1.1, 1.2 and 1.4, the same five survivors in code that neither the
+  1.1, 1.2, 1.4 and 1.5, the same five survivors in code that neither the
   ECO, the grade nor the spares change, and 24 of 30 in release 1.3
   (r19). Three attempts with new stimulus and exact checks caught none
   of release 1.0's survivors (r03, r09). A fourth, with the sign-off's
   ``patience`` at 10, gave the same verdicts, because the prover keeps
   its own processor-time limits of 20 s and 15 s, so the row starts with
-  ``tool:`` (r21). Release 1.3's survivors were simulated by hand in all
+  ``tool:`` (r21), and a retry under the command's version 1.6d still
+  ran the proofs at those limits (r24). Release 1.3's survivors were simulated by hand in all
   twelve runs, and none changes a port (r20).
 * Release 1.3's throughput. It gives one distribution every 11.00 core
   cycles with the egress bus 100.0% busy (r19), against the goal of
