@@ -20,19 +20,22 @@ while :; do
         [ "$slot" = 1 ] || file=$lock.$slot
         exec {holder}>> "$file"
         if flock -n "$holder"; then
-            # Start only with enough memory free, since a run's first minutes take the most
+            # Start a set time after the last run started, so that two runs' first minutes do not meet
+            exec {gate}>> "$lock.gate"
+            flock "$gate"
+            while [ "$slots" -gt 1 ]; do
+                last=$(stat -c %Y "$lock.started" 2> /dev/null || echo 0)
+                [ $(( $(date +%s) - last )) -ge "${SIGNOFF_STAGGER_S:-0}" ] && break
+                sleep 20
+            done
+            # Then only with enough memory free with enough memory free, since a run's first minutes take the most
             while [ "$slots" -gt 1 ] && [ "$(awk '/MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo)" -lt "${SIGNOFF_FREE_GB:-0}" ]; do
                 [ "$waiting" = 1 ] || echo "signoff: waiting for ${SIGNOFF_FREE_GB} GB of free memory"
                 waiting=1
                 sleep 20
             done
-            # Start a set time after the last run started, so that two runs' first minutes do not meet
-            while [ "$slots" -gt 1 ]; do
-                last=$(stat -c %Y "$lock" "$lock".* 2> /dev/null | sort -n | tail -1)
-                [ $(( $(date +%s) - ${last:-0} )) -ge "${SIGNOFF_STAGGER_S:-0}" ] && break
-                sleep 20
-            done
-            touch "$file"
+            touch "$lock.started"
+            exec {gate}>&-
             [ "$waiting" = 0 ] || echo "signoff: waited $(( (SECONDS - start) / 60 )) min for a slot"
             echo "signoff: whole-run slot $slot of $slots"
             "$@"
