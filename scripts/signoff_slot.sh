@@ -28,7 +28,7 @@ while :; do
                 [ $(( $(date +%s) - last )) -ge "${SIGNOFF_STAGGER_S:-0}" ] && break
                 sleep 20
             done
-            # Then only with enough memory free with enough memory free, since a run's first minutes take the most
+            # Then only with enough memory free, since a run's first minutes take the most
             while [ "$slots" -gt 1 ] && [ "$(awk '/MemAvailable/ {print int($2 / 1048576)}' /proc/meminfo)" -lt "${SIGNOFF_FREE_GB:-0}" ]; do
                 [ "$waiting" = 1 ] || echo "signoff: waiting for ${SIGNOFF_FREE_GB} GB of free memory"
                 waiting=1
