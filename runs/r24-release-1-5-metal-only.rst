@@ -72,6 +72,14 @@ no M1 wire (sign-off's M1 wire length is 0).
 ``runs/metal-used-spares.png`` shows the used spares, numbered, with the
 changed nets' wiring by layer.
 
+The spare table written again from the final DEF (``make
+metal-spare-table``) lists the eight used spares with their functions,
+such as ``restart_cell_number_0_next = NOR2(restart_cell_number_0_inverse,
+_053808_)``, and the register data pins that they reach. Counting free
+spares only, every register still has at least 4 spare flops and 42
+spare gates within 25 um (median 9 and 95, against 9 and 98 before), and
+every ``fab_clk`` register at least 2 ``fab_clk`` spare flops.
+
 Fault cases: ``make metal-enable-fault`` runs the edit session with
 ``net3308`` named as the enable, and the session stops with "net3308
 does not act as the load enable of u_ingress.cell_adapt (hold loop
