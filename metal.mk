@@ -16,6 +16,12 @@ run-metal = INPUT_DB=$(1) OUTPUT_DB=$(2) REPORTS_DIR=$(MT_REPORTS) SPARE_TABLE=$
 
 .PHONY: metal-base metal-layout metal-gds
 
+# Release 1.4's layout, where it is not yet built
+$(MT_BASE)/final.def:
+	$(MAKE) --no-print-directory spares-gds
+
+$(MT_BASE)/final.odb: $(MT_BASE)/final.def ;
+
 # Release 1.4's final DEF, held to the sum it was released with
 $(MT_BUILD)/base.sha256: $(MT_BASE)/final.def $(RELEASE_SUMS)
 	@mkdir -p $(@D)
