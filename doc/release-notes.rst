@@ -12,9 +12,9 @@ release admits nothing open.
 Release 1.5
 -----------
 
-Release 1.5, level ``rid_imager_1_5``, is release 1.4 with one change of
-function made in the metal layers alone, so that a chip on release
-1.4's base masks can take it. An accepted geometry packet starts the
+Release 1.5 is commit 6e2251c, level ``rid_imager_1_5``. It is
+release 1.4 with one change of function made in the metal layers
+alone, so that a chip on release 1.4's base masks can take it. An accepted geometry packet starts the
 cell sequence again, as a reset does: the next accepted cell is cell 0
 in ``out_tuser`` and goes to lane 0 (specification, Ingress, and the
 interface guide's table of requests that meet). Its RTL, model and
@@ -38,7 +38,9 @@ patched copy, its settings and views in ``metal/`` and its build in
 
 The whole sign-off of run r24 gives SIGNOFF OPEN with the mutants alone
 open, with release 1.0's five survivors. The frozen check, equivalence
-against the resynthesized sources and all nine goals pass.
+against the resynthesized sources and all nine goals of the release
+pass. Its release run on a clean checkout of the release commit fails on
+the mutants alone, with its record check passing (r25).
 
 Release 1.4
 -----------
