@@ -45,3 +45,83 @@ make signoff
 
 ``make -j 3 signoff THREADS=4 SIGNOFF_SLOTS=2`` ran on a clean checkout
 of the release commit.
+``release-defs`` went first and alone. It rebuilt every release's layout
+from its own synthesis at the pinned eight layout threads, and all five
+final DEFs, release 1.4's among them, matched their sums. The releases'
+steps then ran three at a time, their whole runs in two slots.
+
+=======  =======================================  ========================================  ========
+release  whole sign-off                           own steps                                 time
+=======  =======================================  ========================================  ========
+1.0      SIGNOFF OPEN, 28 passed, mutants open    CHECKS PASS, port slack, model test       1 h 50
+1.1      SIGNOFF OPEN, 29 passed, mutants open    CHECKS PASS, port slack, cross benches,   1 h 21
+                                                  model test, except list
+1.2      SIGNOFF OPEN, 29 passed, mutants open    CHECKS FAIL on check-models (the known    1 h 19
+                                                  +2.02 ps arc), port slack
+1.3      SIGNOFF OPEN, 27 passed, mutants and     CHECKS PASS, port slack, floorplan and    1 h 32
+         throughput goal open                     fab_reset faults
+1.4      SIGNOFF OPEN, 29 passed, mutants open    CHECKS PASS, port slack, spare and        1 h 18
+                                                  clock net checks with their faults
+1.5      SIGNOFF OPEN, 29 passed, mutants open    CHECKS PASS, port slack, cross benches,   1 h 48
+                                                  stage faults, spare table, mask list
+                                                  and its fault, paths through the spares
+=======  =======================================  ========================================  ========
+
+A release's time counts from its first step, waits for a whole-run slot
+included. Every port slack check passed with 2,108 slacks within 1 ps.
+
+The run ended after 3 hours 52 minutes::
+
+   signoff: wall time 3 h 52 min at make -j3 with 2 whole-run slot(s)
+   signoff: peak memory 37615 MB used of 48330 MB at 2026-12-23T05:33:34, with 3 whole sign-off runs going (465 samples)
+   SIGNOFF TARGET FAIL: grade-checks
+
+Every configuration's whole run exited 0 (SIGNOFF OPEN) and every step
+passed but the grade's own checks, whose timing model check fails on the
+pending arc. The peak came with release 1.5's release run above going
+beside two whole runs of this one, each at four threads. Two runs at
+four threads stayed near 30 GB. In release 1.5's steps, both cross
+benches failed on the other release's sources (METAL BENCH CROSS PASS,
+built in 207 s and 297 s), the stage refused the enable's inverse and
+the splice the M6 wire, and the mask list gave M2 to M5 and V1 to V4
+and found its planted M3 shape.
+
+Two things cost time and were mended after the release commit, in
+commits that change no result. The slots' stagger counted from the lock
+files' creation, so the first two whole runs of the fresh build folder
+waited ten minutes (a58f939). With ``make -j 3`` a release that had
+finished its whole run kept its job through its own steps, so a slot
+stood empty for about 20 minutes while releases 1.3 to 1.5 waited for
+a job. ``make -j 6 signoff SIGNOFF_SLOTS=2`` lets every release queue
+for a slot at once.
+
+Views follow the layout
+-----------------------
+
+On a build folder of its own, release 1.0's final database and DEF were
+copied into a folder given as ``FINAL_DIR``, with views, check and
+four-state folders of its own:
+
+1. ``make checks`` built every view first and ended CHECKS PASS.
+2. After ``touch`` alone, ``make views`` rebuilt nothing.
+3. With release 1.1's final database and DEF copied over them, ``make
+   checks`` printed ``views: inputs changed``, wrote every view again and
+   ended CHECKS PASS, and the views equal the committed ``eco/views/``,
+   9 of 9.
+4. The Makefile of the commit before (ec784d5), in the same state after
+   release 1.0's layout was copied back, rebuilt the parasitics and the
+   models but not the netlist view, and ``check-models`` failed all four
+   models on 207 partly unannotated drivers: the false failure that the
+   review of release 1.4 saw.
+5. The new Makefile in that state rebuilt every view and ended CHECKS
+   PASS.
+
+Layout threads
+--------------
+
+``make release-defs`` with no ``THREADS`` given, and again with
+``THREADS=4``, rebuilt all five final DEFs to their sums, the second
+time with nothing laid out again. Releases 1.0 and 1.4 laid out at four
+threads also matched their sums, and the synthesized netlist is the same
+at four and eight threads, so the pinned count guards the layouts and
+changed none of them.

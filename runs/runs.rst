@@ -33,6 +33,7 @@ r21  mutant proofs, patience     mutants only        n/a        n/a    n/a      
 r22  release 1.4, spares         GDS, sign-off       +24.8      0      +13.0      0         0               31,811
 r23  release 1.4, release runs   GDS, sign-off       +24.8      0      +13.0      0         0               31,811
 r24  release 1.5, metal-only     ECO, sign-off       +24.8      0      +13.0      0         0               31,811
+r25  release 1.5, release runs   GDS, all releases   +24.8      0      +13.0      0         0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
