@@ -274,7 +274,7 @@ check: $(CHECK_DEF)
 model-test:
 	BUILD_DIR=$(abspath $(BUILD)/model_test) tests/model/run.sh
 
-ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test grade-signoff-ci lanes3-signoff-ci \
+ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test metal-model-test grade-signoff-ci lanes3-signoff-ci \
 	spares-signoff-ci metal-signoff-ci
 
 clean:

@@ -180,13 +180,19 @@ ECO_MODEL_TEST   := $(ECO_DIR)/model_test
 
 .PHONY: eco-model-test
 
+# Copy the model test into folder $(1) beside model $(2), and patch it with $(3) in order, for $(4)
+define model-test-copy
+@echo "$(4): copying the model test beside $(2) and patching it with $(3)"
+@rm -rf $(1)/src && mkdir -p $(1)/src/$(dir $(MODEL_FILE))
+@cp --parents $(MODEL_TEST_FILES) $(1)/src/
+@cp $(2) $(1)/src/$(MODEL_FILE)
+for patch in $(3); do patch -s -p1 -d $(1)/src < $$patch || exit 1; done
+endef
+model-test-run = BUILD_DIR=$(abspath $(1)/build) $(1)/src/tests/model/run.sh
+
 eco-model-test: $(ECO_DESIGN)
-	@echo "eco: copying the model test beside $(ECO_MODEL_FILE) and patching it with $(notdir $(ECO_TEST_PATCH))"
-	@rm -rf $(ECO_MODEL_TEST)/src && mkdir -p $(ECO_MODEL_TEST)/src/$(dir $(MODEL_FILE))
-	@cp --parents $(MODEL_TEST_FILES) $(ECO_MODEL_TEST)/src/
-	@cp $(ECO_MODEL_FILE) $(ECO_MODEL_TEST)/src/$(MODEL_FILE)
-	patch -s -p1 -d $(ECO_MODEL_TEST)/src < $(ECO_TEST_PATCH)
-	BUILD_DIR=$(abspath $(ECO_MODEL_TEST)/build) $(ECO_MODEL_TEST)/src/tests/model/run.sh
+	$(call model-test-copy,$(ECO_MODEL_TEST),$(ECO_MODEL_FILE),$(ECO_TEST_PATCH),eco)
+	$(call model-test-run,$(ECO_MODEL_TEST))
 
 # Release 1.1's [frozen] except list: the cells that the ECO stage's report gives as removed.
 # make eco-except writes it into the configuration, and eco-except-check fails when they differ.

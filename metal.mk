@@ -80,12 +80,16 @@ metal-make = $(MAKE) --no-print-directory FINAL_DIR=$(MT_LAYOUT) VIEWS_DIR=$(MT_
 	VIEWS_COMMITTED=$(MT_HOME)/views FLOORPLAN_REFERENCE=$(LAYOUT_DIR)/final.def PATHS_DIR=$(MT_BUILD)/paths \
 	PARASITICS_DIR=$(BUILD)/signoff/$(MT_NAME)/parasitics
 
-MT_TARGETS := views views-commit views-sums checks check-sdc worst-paths rules-count scan-shift vt clocks check
+MT_TARGETS := views views-commit views-sums check-sdc worst-paths rules-count scan-shift vt clocks check
 
-.PHONY: $(MT_TARGETS:%=metal-%) metal-paths-through metal-whole-signoff
+.PHONY: $(MT_TARGETS:%=metal-%) metal-checks metal-paths-through metal-whole-signoff
 
 $(MT_TARGETS:%=metal-%): metal-%: $(MT_LAYOUT)/final.gds $(MS_DESIGN)
 	$(metal-make) $*
+
+# Own checks, with the spare check that reads the change report
+metal-checks: $(MT_LAYOUT)/final.gds $(MS_DESIGN)
+	$(metal-make) checks OWN_CHECKS='$(OWN_CHECKS) metal-check-spares'
 
 # Worst paths through the spares that the change uses
 metal-paths-through: $(MT_LAYOUT)/final.gds
@@ -127,12 +131,34 @@ metal-splice-fault: $(MT_LAYOUT)/spliced.def tests/cases/metal_wire_on_m6.py
 		echo "metal: the splice took a wire on M6"; exit 1; fi
 	@grep "has wiring on M6" $(MT_FAULTS)/splice_fault.log
 	@echo "metal: the splice refused the wire on M6, as it must"
+
+# Spare check of the changed layout: the spares of the stage's change report connected as it says, and
+# every other spare free as in release 1.4. Its fault case leaves one used spare out of a copy of the report.
+MT_CHANGES := $(MT_REPORTS)/metal_changes.txt
+
+.PHONY: metal-check-spares metal-check-spares-fault
+
+$(MT_CHANGES): $(MT_LAYOUT)/edit.odb ;
+
+metal-check-spares: $(MT_LAYOUT)/final.def $(SP_TILES) $(MT_CHANGES)
+	python3 scripts/check_spares.py --def $< --lef $(SP_LEFS) --tiles $(SP_TILES) --changes $(MT_CHANGES)
+
+metal-check-spares-fault: $(MT_LAYOUT)/final.def $(SP_TILES) $(MT_CHANGES) tests/cases/spare_report_missing.py
+	@mkdir -p $(MT_FAULTS)
+	python3 tests/cases/spare_report_missing.py $(MT_CHANGES) $(MT_FAULTS)/spare_report_missing.txt
+	@if python3 scripts/check_spares.py --def $< --lef $(SP_LEFS) --tiles $(SP_TILES) \
+		--changes $(MT_FAULTS)/spare_report_missing.txt > $(MT_FAULTS)/spare_report_missing.log 2>&1; then \
+		echo "metal: the spare check passed a used spare missing from the report, see $(MT_FAULTS)/spare_report_missing.log"; exit 1; fi
+	@grep '^FAIL  used spares .* but not in the report' $(MT_FAULTS)/spare_report_missing.log
+	@echo "metal: the spare check refused the used spare missing from the report, as it must"
+
 include metal_records.mk
 
 # Release 1.5's steps in make signoff: its whole run, own checks and port slack, the cross benches,
-# the stage's fault cases, the spare table, the mask list with its fault case and the worst paths
-# through the used spares on the whole run's parasitics
+# the stage's fault cases, the spare table, then the model test, the spare check and the mask list,
+# each with its fault case, and the worst paths through the used spares on the whole run's parasitics
 SIGNOFF_RELEASES  += 1.5
 SIGNOFF_STEPS_1.5 := metal-whole-signoff metal-checks metal-check-sdc metal-bench-cross metal-enable-fault \
-	metal-splice-fault metal-spare-table metal-mask-list metal-mask-list-fault metal-paths-through
+	metal-splice-fault metal-spare-table metal-model-test metal-model-test-fault metal-check-spares \
+	metal-check-spares-fault metal-mask-list metal-mask-list-fault metal-paths-through
 SIGNOFF_CONFIGS   += $(MT_NAME)

@@ -4,7 +4,8 @@ MS_HOME        := metal
 MS_DIR         := $(BUILD)/metal
 MS_SRC         := $(MS_DIR)/src
 MS_DESIGN      := $(MS_SRC)/design.json
-MS_PATCHES     := $(sort $(wildcard eco/restart/*.patch))
+MS_TEST_PATCH  := eco/restart/model_test.patch
+MS_PATCHES     := $(filter-out $(MS_TEST_PATCH),$(sort $(wildcard eco/restart/*.patch)))
 MS_COPIED      := $(RTL_FILES) $(BENCH_FILES)
 MS_RTL_FILES   := $(addprefix $(MS_SRC)/,$(RTL_FILES))
 MS_BENCH_FILES := $(addprefix $(MS_SRC)/,$(BENCH_FILES))
@@ -104,6 +105,29 @@ metal-bench-cross: $(MS_CROSS_BENCHES:%=$(MS_CROSS_DIR)/%/obj/bench)
 		[ $$caught = 1 ] || missed="$$missed $(bench)";) \
 	if [ -n "$$missed" ]; then echo "METAL BENCH CROSS FAIL: no run failed for$$missed"; exit 1; fi; \
 	echo "METAL BENCH CROSS PASS: each bench fails on the other release's design"
+
+# Model test of release 1.5: release 1.1's patched test with the restart cases of MS_TEST_PATCH on
+# top, run from a copy beside release 1.5's model. The patch stays out of MS_PATCHES, so that a
+# change to the test leaves the release's synthesis and layout alone.
+MS_MODEL_FILE  := $(MS_SRC)/$(MODEL_FILE)
+MS_MODEL_TEST  := $(MS_DIR)/model_test
+MS_MODEL_FAULT := $(MS_DIR)/model_test_fault
+MS_TEST_PATCHES = $(ECO_TEST_PATCH) $(MS_TEST_PATCH)
+
+.PHONY: metal-model-test metal-model-test-fault
+
+metal-model-test: $(MS_DESIGN)
+	$(call model-test-copy,$(MS_MODEL_TEST),$(MS_MODEL_FILE),$(MS_TEST_PATCHES),metal)
+	$(call model-test-run,$(MS_MODEL_TEST))
+
+# The same test beside release 1.1's model, which has no restart, must fail in its restart cases
+metal-model-test-fault: $(ECO_DESIGN)
+	$(call model-test-copy,$(MS_MODEL_FAULT),$(ECO_MODEL_FILE),$(MS_TEST_PATCHES),metal)
+	@if $(call model-test-run,$(MS_MODEL_FAULT)) > $(MS_MODEL_FAULT)/model_test.log 2>&1; then \
+		echo "metal: release 1.5's model test passed on release 1.1's model, see $(MS_MODEL_FAULT)/model_test.log"; exit 1; fi
+	@grep '^restart: [0-9]* checks failed' $(MS_MODEL_FAULT)/model_test.log \
+		|| { tail -5 $(MS_MODEL_FAULT)/model_test.log; echo "metal: the model test failed, but not in its restart cases"; exit 1; }
+	@echo "metal: release 1.5's model test refused release 1.1's model, as it must"
 
 # Release 1.5's design and bench checks, for CI
 metal-signoff-ci: $(MS_DESIGN)

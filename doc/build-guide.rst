@@ -53,11 +53,21 @@ placed netlist equal to the RTL, runs the sign-off command's lock,
 design, bench, coverage and mutation checks and its early check on the
 placed DEF, and holds the placed design to the floorplan and scan
 targets. It also patches the copy of release 1.1, runs the model test on
-both releases' models, and runs the sign-off command's design and bench
-checks on release 1.1, on the grade (12 bench runs at 0.833 ns), on the
-derivative (12 at 0.909 ns) and on release 1.4. The layouts of releases
-1.1 to 1.4, the whole sign-offs, the own checks, the fault cases and the
-reset seed sweeps run only in ``make signoff`` or when you start them.
+the models of releases 1.0, 1.1 and 1.5, and runs the sign-off command's
+design and bench checks on release 1.1, on the grade (12 bench runs at
+0.833 ns), on the derivative (12 at 0.909 ns) and on release 1.4. The
+layouts of releases 1.1 to 1.4, the whole sign-offs, the own checks, the
+fault cases and the reset seed sweeps run only in ``make signoff`` or
+when you start them.
+
+Each later model test is the released test with patches, applied in a
+copy of its own beside that release's model. Release 1.1's test takes
+``eco/model_test.patch``, which expects rounded bins. Release 1.5's test
+takes ``eco/restart/model_test.patch`` on top of it, which expects the
+cell number and the lane to start again at each accepted geometry packet.
+``metal_src.mk`` leaves that patch out of the patches of release 1.5's
+sources by name, so that a change to the test leaves the release's
+synthesis and layout alone.
 
 Building the releases
 ---------------------
@@ -91,8 +101,16 @@ and scan targets, the abstract's reserved M7 tracks and the timing
 models against the block's own timing. It writes the views first, so a
 new layout is never compared with old views. It names every check that
 fails in ``CHECKS FAIL``. ``make eco-checks``, ``make grade-checks``,
-``make lanes3-checks`` and ``make spares-checks`` do the same for the
-other releases.
+``make lanes3-checks``, ``make spares-checks`` and ``make metal-checks``
+do the same for the other releases.
+
+Release 1.5 uses eight spares, so its own checks also run the spare
+check with the metal-only stage's change report
+(``build/metal/layout/reports/metal_changes.txt``). Every pin in the
+report must be on its new net, and each spare that it lists must have an
+input off its group's tie and an output that drives a net. A spare in
+use that the report does not list fails the check, and every other spare
+is checked as in release 1.4.
 
 Signing off every release
 -------------------------
@@ -124,6 +142,8 @@ signoff-1.4   ``spares-whole-signoff``, ``spares-checks``,
 signoff-1.5   ``metal-whole-signoff``, ``metal-checks``, ``metal-check-sdc``,
               ``metal-bench-cross``, ``metal-enable-fault``,
               ``metal-splice-fault``, ``metal-spare-table``,
+              ``metal-model-test``, ``metal-model-test-fault``,
+              ``metal-check-spares``, ``metal-check-spares-fault``,
               ``metal-mask-list``, ``metal-mask-list-fault``,
               ``metal-paths-through``
 ============  ==============================================================
@@ -213,7 +233,8 @@ target                            what it does
 ``make eco-except``,              release 1.1's frozen except list, written from
 ``make eco-except-check``         the ECO's report, or checked against it
 ``make model-test``,              the reference model's own test on release 1.0's
-``make eco-model-test``           and release 1.1's model
+``make eco-model-test``,          and release 1.1's model, and with the restart
+``make metal-model-test``         cases on release 1.5's model
 ``make grade-gds``                release 1.2: synthesis of the patched copy at
                                   833 ps and its layout in ``build/grade1200``
 ``make lanes3-gds``               release 1.3: synthesis at three lanes and the
@@ -258,8 +279,13 @@ target                            what it does
 ``make metal-enable-fault``,      the stage on the enable's inverse and the splice
 ``make metal-splice-fault``       on a wire on M6, each of which must fail
 ``make metal-paths-through``      worst paths through the used spares
+``make metal-model-test-fault``   release 1.5's model test on release 1.1's model,
+                                  which must fail in its restart cases
 ``make metal-spare-table``        the spare table with the used spares and the
                                   free-spare coverage
+``make metal-check-spares``       the spare check with the used spares of the
+                                  change report, with a ``-fault`` twin on a copy
+                                  of the report that leaves one out
 ``make metal-mask-list``          the masks that release 1.5 changes, against
                                   release 1.4's GDS, with a ``-fault`` twin
 ``make metal-picture-used``       the used spares and the changed nets' wiring

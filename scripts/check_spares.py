@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import CHAINS, Findings  # noqa: E402
-from spare_table import GROUP, Layout, read_tiles, tile_order  # noqa: E402
+from spare_table import GROUP, Layout, read_tiles, scan_only, tile_order, used_spares  # noqa: E402
 
 FAMILIES = {"inv": "INV", "buf": "BUF", "nand2": "NAND2", "nor2": "NOR2", "xor2": "XOR2", "aoi21": "AOI21",
             "oai21": "OAI21", "ao22": "AO22", "flop": "SDFH", "tielo": "TIELO"}
@@ -28,13 +28,50 @@ def distance(point, box):
     return math.hypot(max(box[0] - point[0], 0, point[0] - box[2]), max(box[1] - point[1], 0, point[1] - box[3]))
 
 
+def read_changes(path):
+    """[(register, cell, master, pin, old net, new net)] of a metal-only stage's change report, name escapes
+    taken out as the DEF reader takes them out, and the lines that do not have the report's seven columns."""
+    rows, malformed = [], []
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            words = line.replace("\\", "").split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 7:
+                malformed.append(f"line {number} has {len(words)} columns, not 7")
+                continue
+            register, cell, master, _, pin, old, new = words
+            rows.append((register, cell, master, pin, old, new))
+    return rows, malformed
+
+
+def connected(layout, name):
+    """Faults of a spare that a change reports as used: inputs still all on the tie, or no output driving a net."""
+    tile, kind, _ = layout.spares[name]
+    nets = layout.design["nets"]
+    pins = layout.masters[layout.components[name][0]][2]
+    inputs = [pin for pin, direction in pins.items() if direction == "INPUT" and (kind != "flop" or pin == "D")]
+    outputs = [layout.net_of.get((name, pin)) for pin, direction in pins.items() if direction == "OUTPUT"]
+    faults = []
+    if kind != "tielo" and all(layout.net_of.get((name, pin)) == f"{tile}_tie" for pin in inputs):
+        faults.append(f"{name} has every input on {tile}_tie")
+    if kind == "flop":
+        driving = [net for net in outputs if net and not scan_only(layout, net)]
+    else:
+        driving = [net for net in outputs if net and len(nets[net][0]) > 1]
+    if not driving:
+        faults.append(f"{name} drives no net")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--tiles", required=True, help="spare tile list of the placement stage")
+    parser.add_argument("--changes", help="change report of the metal-only stage, whose spares are in use")
     args = parser.parse_args()
-    for path in [args.def_file, args.tiles]:
+    for path in [args.def_file, args.tiles] + ([args.changes] if args.changes else []):
         if not os.path.isfile(path):
             print(f"SPARES FAIL: no file {path}")
             return 1
@@ -46,6 +83,28 @@ def main():
     net_of, driver_of, nets = layout.net_of, layout.driver_of, layout.design["nets"]
     found = Findings()
     print(f"spares: {len(spares)} spare cells, {len(tiles)} tiles in {args.tiles}")
+
+    # Check the change report's connections, and take its spares out of the free spares' checks
+    reported = set()
+    if args.changes:
+        rows, wrong = read_changes(args.changes)
+        for register, cell, master, pin, _, new in rows:
+            if cell not in layout.components:
+                wrong.append(f"{cell} of {register} is not in the layout")
+            elif layout.components[cell][0] != master:
+                wrong.append(f"{cell} is {layout.components[cell][0]}, not {master}")
+            elif net_of.get((cell, pin)) != new:
+                wrong.append(f"{cell} {pin} on {net_of.get((cell, pin), 'no net')}, not {new}")
+            if cell in spares:
+                reported.add(cell)
+        found.check("changes", rows and not wrong, f"{len(rows)} pins of {args.changes} on their new nets" + listed(wrong))
+        print(f"spares: {len(reported)} spares in use by the change: {' '.join(sorted(reported))}")
+        wrong = [fault for name in sorted(reported) for fault in connected(layout, name)]
+        wrong += [f"{name} is in use ({', '.join(reasons)}) but not in the report"
+                  for name, reasons in sorted(used_spares(layout).items()) if name not in reported]
+        found.check("used spares", reported and not wrong, f"{len(reported)} reported spares with an input off the tie and "
+                    "an output driving a net, no other spare in use" + listed(wrong))
+    free = {name: spare for name, spare in spares.items() if name not in reported}
 
     # Check names against the tile list
     outside = sorted(name for name, (tile, *_) in spares.items() if tile not in tiles)
@@ -71,7 +130,7 @@ def main():
 
     # Check ties
     wrong = []
-    for name, (tile, kind, _) in sorted(spares.items()):
+    for name, (tile, kind, _) in sorted(free.items()):
         tie = f"{tile}_tie"
         if kind == "tielo":
             if net_of.get((name, "L")) != tie:
@@ -87,18 +146,20 @@ def main():
         if driver_of.get(tie) != (f"{tile}_tielo0", "L"):
             wrong.append(f"{tie} is driven by {' '.join(driver_of.get(tie, ('nothing',)))}")
         wrong += [f"{tie} reaches {instance} {pin}" for instance, pin in nets[tie][0] if spares.get(instance, ("",))[0] != tile]
-    found.check("ties", not wrong, "every spare gate input and flop D on its group's tie net, driven by the group's TIELO" + listed(wrong))
+    found.check("ties", not wrong, f"every {'free ' if reported else ''}spare gate input and flop D on its group's tie net, "
+                "driven by the group's TIELO" + listed(wrong))
 
     # Check open outputs
     wrong = []
-    for name, (tile, kind, _) in sorted(spares.items()):
+    for name, (tile, kind, _) in sorted(free.items()):
         if kind in ("flop", "tielo"):
             continue
         for pin, direction in layout.masters[layout.components[name][0]][2].items():
             net = net_of.get((name, pin))
             if direction == "OUTPUT" and net and len(nets[net][0]) > 1:
                 wrong.append(f"{name} {pin} drives {net} with {len(nets[net][0]) - 1} other pins")
-    found.check("open outputs", not wrong, "every spare gate output on no net or a net of its own" + listed(wrong))
+    found.check("open outputs", not wrong, f"every {'free ' if reported else ''}spare gate output on no net or a net of its own"
+                + listed(wrong))
 
     # Trace flop clocks
     # A tile that names a gated net asks for a flop below the clock gate that drives that net, since the
@@ -171,7 +232,8 @@ def main():
     if found.failed:
         print(f"SPARES FAIL: {found.failed} checks failed")
         return 1
-    print(f"SPARES PASS: {len(tiles)} groups, {len(spares)} spare cells, {len(flops)} spare flops, {fab} on fab_clk")
+    print(f"SPARES PASS: {len(tiles)} groups, {len(spares)} spare cells, {len(flops)} spare flops, {fab} on fab_clk"
+          + (f", {len(reported)} in use as {args.changes} reports" if args.changes else ""))
     return 0
 
 
