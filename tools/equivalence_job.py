@@ -23,6 +23,22 @@ def without_outputs(text, ports):
     return text
 
 
+def without_gates(text, cell):
+    """The netlist with each instance of clock gate cell in turn replaced by a wire from CLK to GCLK."""
+    pattern = re.compile(rf"^\s*{re.escape(cell)}\s+(\S+)\s*\((.*?)\);", re.S | re.M)
+
+    def shorted(match):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match[2]))
+        if "CLK" not in pins or "GCLK" not in pins:
+            sys.exit(f"equivalence job: {match[1]} has no CLK or GCLK")
+        return f"  assign {pins['GCLK'].strip()} = {pins['CLK'].strip()};"
+
+    text, count = pattern.subn(shorted, text)
+    if count == 0:
+        sys.exit(f"equivalence job: the netlist has no {cell}")
+    return text, count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="working folder; the reference is already in its in/ folder")
@@ -34,6 +50,9 @@ def main():
     parser.add_argument("--removed", nargs="*", default=[], help="outputs that only the layout drives")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
+    parser.add_argument("--shorted", help="clock gate cell whose instances become wires from clock to gated clock")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="let a library clock gate of the netlist stand for an enable of the reference")
     parser.add_argument("libs", nargs="+")
     options = parser.parse_args()
 
@@ -45,6 +64,9 @@ def main():
     # Copy the netlist without the removed outputs
     with open(options.netlist) as source:
         netlist = without_outputs(source.read(), options.removed)
+    if options.shorted:
+        netlist, count = without_gates(netlist, options.shorted)
+        print(f"equivalence job: {count} instances of {options.shorted} replaced by wires")
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(netlist)
     print(f"equivalence job: netlist {options.netlist}, outputs left out: {' '.join(options.removed) or 'none'}")
@@ -84,6 +106,10 @@ def main():
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in held.items()) + "}",
         f"hints: {quoted(hints)}",
+    ]
+    if options.gates_as_enables:
+        job.append("clock_gates: as_enables")
+    job += [
         f"threads: {options.threads}",
         f"budget_wall_s: {options.wall}",
         "report_json: report.json",

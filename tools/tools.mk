@@ -52,6 +52,18 @@ python3 tools/equivalence_job.py --folder $(EQUIV_DIR) --top $(DESIGN) --netlist
 cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
 endef
 
+# Prove netlist $(3) of one release equal to another release's RTL files $(2), in folder $(1), with
+# the netlist's clock gates taken as enables of the reference's registers. The instances of cell $(4),
+# where given, become wires from their clock to their gated clock.
+define run-release-equivalence
+gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2) 2>&1 | tee $(1)/reference.log
+python3 tools/equivalence_job.py --folder $(1) --top $(DESIGN) --netlist $(3) --clocks 'core_clk fab_clk' \
+	--held scan_en=0 --removed scan_out --gates-as-enables $(if $(4),--shorted $(4)) --threads $(THREADS) \
+	$(SLOW_LIBS) $(MACRO_LIBS)
+cd "$$(realpath $(1))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
+endef
+
 # Build the testbench as sign-off does into folder $(1), with the further options $(2)
 define build-bench-in
 verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
