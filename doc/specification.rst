@@ -18,7 +18,11 @@ outline with spare cells in its base layers for later metal-only
 changes, as the level ``rid_imager_1_4``. Release 1.5, the level
 ``rid_imager_1_5``, is release 1.4 with one change of function made in
 the metal layers alone: an accepted geometry packet starts the cell
-sequence again (Ingress).
+sequence again (Ingress). Release 1.6, the level ``rid_imager_1_6``,
+has release 1.5's function cycle for cycle at every port, with the
+clocks of its memories and of some holding registers gated in the
+cycles in which they do no work, laid out anew in release 1.0's outline
+with release 1.4's spares (Clock gates of release 1.6).
 
 Ports, packet formats and registers are given in the interface guide.
 This guide gives the function, the arithmetic to the bit, the units and
@@ -1168,6 +1172,97 @@ against release 1.0's 249 ps, within 350 ps. Scaled by the total
 current, the static drop is estimated at about 2.4% on VSS, within 3%.
 The layout measures 280.4 ps of insertion and a static drop of 1.21% on
 VDD and 1.74% on VSS (run r19).
+
+Clock gates of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps release 1.5's function and port timing and gates
+clocks that run while their logic holds. Each memory's Liberty counts
+1.345 pJ on every edge of each clock pin whatever the enables, so a
+macro clock pin takes about 2.96 mW at 1.1 GHz and 2.15 mW at 800 MHz
+whenever it runs. On release 1.5's sustained workload (run r24) the 30
+macro clock pins take 89.7 mW of the 174.4 mW [est.], and most of them
+are enabled in few cycles:
+
+==========================  ==============  =======================  ============
+memory port                 enable          enable high, r24         gain [est.]
+==========================  ==============  =======================  ============
+history buffer (4)          ``ce``          16.9 to 19.0%            9.7 mW
+window table (2)            ``ce``          1.7%                     5.8 mW
+products, write (4)         ``wen``         25.5 to 26.9%            8.7 mW
+products, read (4)          ``ren``         84.2%                    1.9 mW
+FFT delay lines (4)         ``wen``,        86.2%                    3.3 mW
+                            ``ren``
+reorder buffer (2)          ``wen``,        85.5%                    1.7 mW
+                            ``ren``
+slot buffer, write (2)      ``wen``         42.8%                    3.4 mW
+slot buffer, read (2)       ``ren``         58.8% of ``fab_clk``     1.8 mW
+==========================  ==============  =======================  ============
+
+The gain is the clock pin power of the cycles in which the enable is
+low. Every port is gated, those that run in most cycles too, because a
+gate costs about 0.01 mW and the FFT, reorder and product read ports
+still gain 7 mW together. The plan estimated the history buffers at
+24% for the fill and about 53% for the read, and the products' write
+port at about half of the cycles. The measured rates are lower, so the
+memory gates gain about 36 mW [est.] against the plan's 23.5 mW.
+
+Each memory wrapper has one gate for each clock pin of its macro, opened
+by that port's own enable and driving the pin alone. The enables,
+addresses and data reach the macro pins as in release 1.5. A macro acts
+only in a cycle in which its enable is high and holds its read data
+otherwise, so it sees the same accesses and gives the same read data in
+every cycle. A memory gate is an ``ICGx8DC`` cell (the wrapper
+``rid_clock_gate`` with ``DRIVE = 8``), because the lane gates'
+``ICGx1`` gives a 385 ps edge into a 25 fF pin at SS. Each gate stands on
+the branch that clocks its macro in release 1.5: the lane's gated clock
+for the products, FFT and reorder memories, ``core_clk`` for the history
+buffers and window tables, whose enables already contain the lane
+enable, ``core_clk`` for the slot buffer's write port and ``fab_clk``
+for its read port. Memory contents are not reset, so the memory gates
+have no reset term.
+
+Registers that hold in most cycles are gated in the RTL through
+``rid_clock_gate``:
+
+===================================  =========  ====================================  ===================
+registers                            flops      gate open when                        reset term
+===================================  =========  ====================================  ===================
+geometry (``cell_samples`` to        51         ``geometry_load``                     functional core
+``last_beat``)                                                                        reset
+egress held pair of each lane        2 x 261    the lane hands over a pair            none, no reset
+(``g_hold[N]``)
+slot headers (``slot_header``)       192        a lane takes its slot                 egress reset
+===================================  =========  ====================================  ===================
+
+A gate that opens only on its load would keep the old value through the
+reset that clears its group, so the next cell after a core reset would be
+parsed with the old geometry. Each register gate is therefore held open
+during that reset, as the lane gates are. In r24 the held pairs toggle in
+3.7% of cycles and the headers in 0.1%, and the three groups take about
+1.0 mW. The other holding registers are left as they are: the cell
+header latch has six flops, fewer than a gate is worth, and the skid
+buffers and the FFT and kernel data paths load in most cycles.
+
+A gate's enable must settle before the rising edge at the gate, which
+comes earlier than the edge at its registers or macro pin by the gate's
+own delay. The clock-gating check holds it there at SS with the full
+setup uncertainty, and no exception is written for a gating check. The
+history read request, combinational from the kernel's start pulse, is the
+latest enable and stays as it is, because moving it a cycle earlier would
+break the kernel's two-cycle tag pipeline. The gating slack of every
+gate is in the run record.
+
+Every gate's test pin is on ``scan_en``, so in scan shift every macro
+and register clock runs as in release 1.5, and every gated register is
+on a chain. Each memory gate is placed beside its macro's clock pin. The
+net into it belongs to the tree and routes on M6 and M7 at double
+spacing, and the net from it to the pin is a leaf net. The tree builder
+takes each gate as a sink and gives its output a root buffer, so the
+flow takes that buffer out and lets the gate drive the pin. The project's
+clock check reports the skew, insertion and slew of the macro clock pins
+beside those of the registers, held to the same 80 ps and 350 ps per
+domain.
 
 Manufacturability rules
 -----------------------
