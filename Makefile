@@ -425,7 +425,7 @@ include spares.mk
 include metal_src.mk
 include metal.mk
 
-# The final DEFs of releases 1.0 to 1.4, which make must rebuild byte for byte
+# The final DEFs of releases 1.0 to 1.5, which make must rebuild byte for byte
 RELEASE_SUMS := runs/release-defs.sha256
 
 .PHONY: release-defs
@@ -434,5 +434,6 @@ release-defs: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.def grade-gds
 	$(MAKE) --no-print-directory lanes3-gds
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.def spares-gds
+	$(MAKE) --no-print-directory metal-gds
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(RELEASE_SUMS) \
 		|| { echo "RELEASE DEFS DIFFER from $(RELEASE_SUMS)"; exit 1; }

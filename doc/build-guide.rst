@@ -200,7 +200,7 @@ target                            what it does
 ================================  ==================================================
 ``make ci``                       the test command's steps, as above
 ``make release-defs``             every release's layout, and the final DEFs of
-                                  releases 1.0 to 1.4 against their SHA-256
+                                  releases 1.0 to 1.5 against their SHA-256
 ``make signoff``                  every release's layout, whole sign-off, own
                                   checks and faults, side by side with ``-j N``
 ``make signoff-1.0`` to           one release's sign-off steps (start several
@@ -333,6 +333,13 @@ Other points that you will meet:
   one flop of each clock by rule. Two of them are on the ``core_clk``
   root among lane 0's gated registers and do not suit a register inside
   the lane (r22).
+* Release 1.5's metal-only stage stops with an error when a net that the
+  change rewires has any wiring on M6 or above. The design keeps such
+  wiring and rewires only the branches below M6, but the stage has no
+  code for that: it takes off a changed net's whole wiring and routes it
+  again on M2 to M5. None of release 1.5's 17 nets had wiring above M5,
+  so nothing stopped (r24). A later change on a net with M6 or M7
+  wiring, such as a wide enable, needs that code first.
 * The abstract's M7 bands have not been tried in a chip-level route, and
   the hand-off constraints need a timer that takes ``-reference_pin``.
 * One lane is simulated and synthesized only, with no layout. It gives

@@ -165,6 +165,20 @@ DRC, router violations       0, 0              0, 0
 mutants caught               25 of 30          25 of 30
 ===========================  ================  ================
 
+The sign-off's ``logic_cells`` reads 51,757 for release 1.5 and 51,971
+for release 1.4, with the same 61,369 placed cells. The size check
+counts the netlist that each configuration names under ``[files]
+synth``, buffers and ties aside, and not the layout. For release 1.4
+that is its own synthesis of release 1.1's sources
+(``build/spares/synth/rid_imager.v``, 52,255 cells). For release 1.5 it
+is the synthesis of release 1.5's sources
+(``build/metal/synth/rid_imager.v``, 51,839 cells), which the
+equivalence check proves equal to the RTL and which the layout does not
+use: the layout keeps release 1.4's cells with eight spares in use. The
+two syntheses of two different RTLs differ by 214 logic cells, so the
+figure says nothing about the layout's cells. The counts were read from
+both runs' ``report.json`` (check ``size``).
+
 The masks that release 1.5 changes, from ``make metal-mask-list``
 against release 1.4's GDS: M2, V1, V2, M3, V3, M4, V4 and M5. M1 has
 11 more shapes, all inside the cell pins' M1, so its merged geometry and
