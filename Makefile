@@ -128,16 +128,21 @@ export PRE_GLOBAL_ROUTE_TCL := $(ROUTE_HOOK)
 
 # Layout stages, each reading the database of the one before
 FLOORPLAN_STAGES := floorplan scan_swap macros pins pdn
-LAYOUT_STAGES    := $(FLOORPLAN_STAGES) place cts shift_hold route eco final
+# A release's flow settings may add stages after placement, after the tree and after routing
+PLACE_EXTRA_STAGES ?=
+CTS_EXTRA_STAGES   ?=
+ROUTE_EXTRA_STAGES ?=
+LAYOUT_STAGES    := $(FLOORPLAN_STAGES) place $(PLACE_EXTRA_STAGES) cts $(CTS_EXTRA_STAGES) shift_hold route \
+	$(ROUTE_EXTRA_STAGES) eco final
 FLOW_HELPERS     := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 helpers-of        = $(filter $(FLOW_HELPERS),$(addprefix flow/,$(shell grep -oh '[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null)))
-stage-libs        = $(if $(filter cts shift_hold route eco,$(1)),$(SLOW_LIBS) $(FAST_LIBS),$(SLOW_LIBS))
+stage-libs        = $(if $(filter cts $(CTS_EXTRA_STAGES) shift_hold route eco,$(1)),$(SLOW_LIBS) $(FAST_LIBS),$(SLOW_LIBS))
 
 previous := $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUT_$(stage) := $(previous))$(eval previous := $(LAYOUT_DIR)/$(stage).odb))
 
 define layout-stage
-$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(filter place,$(1)),$(SPARE_SCRIPT)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(LAYOUT_THREADS)))
+$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route $(ROUTE_EXTRA_STAGES) eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(filter place,$(1)),$(SPARE_SCRIPT)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(LAYOUT_THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 $(RULES_DIR)/rules.tcl $(call stage-libs,$(1))
 	@echo "layout: $(1)"
 	@mkdir -p $(LAYOUT_DIR)/reports
@@ -274,8 +279,8 @@ check: $(CHECK_DEF)
 model-test:
 	BUILD_DIR=$(abspath $(BUILD)/model_test) tests/model/run.sh
 
-ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test metal-model-test grade-signoff-ci lanes3-signoff-ci \
-	spares-signoff-ci metal-signoff-ci
+ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test metal-model-test grade-signoff-ci \
+	lanes3-signoff-ci spares-signoff-ci metal-signoff-ci power-signoff-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib \
@@ -424,6 +429,8 @@ include lanes3_bench.mk
 include spares.mk
 include metal_src.mk
 include metal.mk
+include power_src.mk
+include power.mk
 
 # The final DEFs of releases 1.0 to 1.5, which make must rebuild byte for byte
 RELEASE_SUMS := runs/release-defs.sha256

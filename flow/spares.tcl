@@ -108,7 +108,9 @@ foreach inst [$block getInsts] {
     lappend registers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $net [$inst getName]]
 }
 
-# Classify each clock net: a root, or the gated net of one lane enable gate
+# Classify each clock net: a root, or the gated net of one lane enable gate. The registers behind a
+# register group's own gate count as their root's, since a spare flop there would clock only when
+# that group loads.
 array set clock_kind {}
 foreach register $registers {
     set net [lindex $register 2]
@@ -125,7 +127,11 @@ foreach register $registers {
         if {$driver eq "NULL" || [$driver getMTerm] eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} {
             error "Spares: register clock net $name is neither a root nor a clock gate output"
         }
-        set clock_kind($name) gated
+        if {[string match {*.u_lane.u_clock_gate.*} [[$driver getInst] getName]]} {
+            set clock_kind($name) gated
+        } else {
+            set clock_kind($name) core_root
+        }
     }
 }
 

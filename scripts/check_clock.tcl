@@ -46,6 +46,9 @@ if {[info exists env(CHECK_SPEF)] && $env(CHECK_SPEF) ne ""} {
 set skew_limit 80.0
 set insertion_limit 350.0
 
+# Hold each memory clock pin to the memories' Liberty limit on input transition, in ps
+set macro_slew_limit 227.0
+
 # Take a pin's latency midway between its early and late arrival, as the port budgets do
 proc latency {pin clock} {
     set edge [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
@@ -114,6 +117,8 @@ foreach clock [get_clocks *] {
     set earliest ""
     set latest ""
     set registers {}
+    set groups(register) {}
+    set groups(memory) {}
     foreach pin $pins {
         set time [latency $pin $name]
         if {$time eq ""} {
@@ -131,6 +136,9 @@ foreach clock [get_clocks *] {
         if {![info exists on_macro($pin_name)]} {
             incr register_count
             set register_sum [expr {$register_sum + $time}]
+            lappend groups(register) [list $time $pin_name]
+        } else {
+            lappend groups(memory) [list $time $pin_name]
         }
         set cell [get_full_name [get_cells -of_objects $pin]]
         if {[info exists at_port($cell)] && ![info exists on_macro($pin_name)]} {
@@ -157,6 +165,35 @@ foreach clock [get_clocks *] {
     puts [format "Clock check: %s insertion %.1f ps, limit %.1f ps, %s" $name $insertion $insertion_limit $verdict]
     if {$insertion > $insertion_limit} {
         incr failures
+    }
+
+    # Report the memory clock pins beside the registers, with the worst slew at a memory pin
+    foreach group {register memory} {
+        if {[llength $groups($group)] == 0} {
+            continue
+        }
+        set sorted [lsort -real -index 0 $groups($group)]
+        set first [lindex $sorted 0 0]
+        set last [lindex $sorted end 0]
+        puts [format "Clock check: %s %s pins %d, latency %.1f to %.1f ps, skew %.1f ps, insertion %.1f ps" \
+            $name $group [llength $sorted] $first $last [expr {$last - $first}] $last]
+    }
+    set worst_slew ""
+    foreach entry $groups(memory) {
+        set pin [get_pins [lindex $entry 1]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        puts [format "Clock check: %s memory pin %s latency %.1f ps, slew %.1f ps" $name [lindex $entry 1] [lindex $entry 0] $slew]
+        if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+            set worst_slew [list $slew [lindex $entry 1]]
+        }
+    }
+    if {$worst_slew ne ""} {
+        set verdict [expr {[lindex $worst_slew 0] <= $macro_slew_limit ? "met" : "MISSED"}]
+        puts [format "Clock check: %s memory pin slew worst %.1f ps at %s, limit %.1f ps, %s" $name \
+            [lindex $worst_slew 0] [lindex $worst_slew 1] $macro_slew_limit $verdict]
+        if {[lindex $worst_slew 0] > $macro_slew_limit} {
+            incr failures
+        }
     }
 
     # Hold the registers at the ports near the registers' mean arrival, as the port budgets count

@@ -186,6 +186,10 @@ def main():
             if gate == "none" or layout.role(gate) != "clock gate":
                 wrong.append(f"{name}: {asked} is not driven by a clock gate")
                 continue
+            # Only a lane's enable gate serves: a register group's gate opens only when that group loads
+            if ".u_lane.u_clock_gate." not in gate:
+                wrong.append(f"{name}: {asked} comes from {gate}, which is not a lane enable gate")
+                continue
             expected = (layout.source(gate, "CLK")[0], [gate])
         if logic or inversions % 2 or (port, gates) != expected:
             wrong.append(f"{name} clocked from {layout.clock(name)}, not {expected[0]}" + "".join(f" via {gate}" for gate in expected[1]))
