@@ -64,6 +64,9 @@ python3 tools/equivalence_job.py --folder $(1) --top $(DESIGN) --netlist $(3) --
 cd "$$(realpath $(1))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
 endef
 
+# Print the first output that a failed equivalence run in log $(1) found different, where it matches $(2)
+equivalence-difference = grep -m 1 'Found difference for PO: .*$(2)' $(1)
+
 # Build the testbench as sign-off does into folder $(1), with the further options $(2)
 define build-bench-in
 verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
