@@ -132,5 +132,5 @@ power-equivalence-1-5-whole:
 	@if $(MAKE) --no-print-directory power-equivalence-run PW_EQUIV_RUN=$(PW_EQUIV_DIR)_whole/job PW_EQUIV_SHORTED= \
 		> $(PW_EQUIV_DIR)_whole/run.log 2>&1; then \
 		echo "power: the whole netlist passed, so the macro clock pins are no longer gated"; exit 1; fi
-	@grep -m 1 'Found difference for PO: .*u_macro\.[rw]*clk' $(PW_EQUIV_DIR)_whole/run.log
+	@$(call equivalence-difference,$(PW_EQUIV_DIR)_whole/run.log,u_macro\.[rw]*clk)
 	@echo "power: the whole netlist differs at a macro clock pin, as the gates make it"
