@@ -85,9 +85,16 @@ power-picture-gates: $(PW_DEF)
 		--mark-label "memory clock gates" --eco $(PW_LAYOUT)/memory_gates.png > $(PW_LAYOUT)/gates_picture.log 2>&1 \
 		|| { tail -20 $(PW_LAYOUT)/gates_picture.log; exit 1; }
 
-# Own checks, with the spare and clock net checks
+# Own checks, then the spare and clock net checks, which read this build folder's paths, naming any that fail
 power-checks: $(PW_DESIGN) $(LAYOUT_DIR)/final.def
-	$(power-make) checks OWN_CHECKS='$(OWN_CHECKS) power-check-spares power-check-clock-nets'
+	@failed=""; \
+	$(power-make) checks || failed=" checks"; \
+	for check in power-check-spares power-check-clock-nets; do \
+		echo "power: make $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "POWER CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "POWER CHECKS PASS: checks power-check-spares power-check-clock-nets"
 
 # Release 1.6's steps in make signoff: its whole run, own checks and port slack, the benches across
 # releases and the gate fault, the equivalence with release 1.5's RTL, the spare checks and table,
