@@ -432,7 +432,7 @@ include metal.mk
 include power_src.mk
 include power.mk
 
-# The final DEFs of releases 1.0 to 1.5, which make must rebuild byte for byte
+# The final DEFs of releases 1.0 to 1.6, which make must rebuild byte for byte
 RELEASE_SUMS := runs/release-defs.sha256
 
 .PHONY: release-defs
@@ -442,5 +442,6 @@ release-defs: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory lanes3-gds
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.def spares-gds
 	$(MAKE) --no-print-directory metal-gds
+	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.def power-gds
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(RELEASE_SUMS) \
 		|| { echo "RELEASE DEFS DIFFER from $(RELEASE_SUMS)"; exit 1; }

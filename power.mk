@@ -100,7 +100,21 @@ power-checks: $(PW_DESIGN) $(LAYOUT_DIR)/final.def
 # releases and the gate fault, the equivalence with release 1.5's RTL, the spare checks and table,
 # the gating slack and the power table on the whole run
 SIGNOFF_RELEASES  += 1.6
-SIGNOFF_STEPS_1.6 := power-whole-signoff power-checks power-check-sdc power-bench-cross power-gate-fault \
+SIGNOFF_STEPS_1.6 := power-whole-signoff power-checks power-clocks-fault power-check-sdc power-bench-cross power-gate-fault \
 	power-equivalence-1-5 power-equivalence-1-5-whole power-check-spares-fault power-spare-table \
 	power-gating-slack power-table
 SIGNOFF_CONFIGS   += $(PW_NAME)
+
+# The clock check on a copy whose first memory gate has the lane gates' small cell must fail on that pin's
+# slew. The copy's pins no longer meet the routed wires, so it takes the whole run's parasitics.
+.PHONY: power-clocks-fault
+
+power-clocks-fault: $(PW_LAYOUT)/final.odb tests/cases/clock_weak_memory_gate.tcl
+	@mkdir -p $(PW_CHECK)
+	INPUT_DB=$< OUTPUT_DB=$(PW_CHECK)/weak_memory_gate.odb \
+		$(call run-layout,$(PW_CHECK),weak_memory_gate,tests/cases/clock_weak_memory_gate.tcl)
+	@if CHECK_DB=$(PW_CHECK)/weak_memory_gate.odb CHECK_SPEF=$(PW_SIGNOFF)/parasitics/SS.spef RULES_DIR=$(PW_DIR)/rules \
+		$(call run-layout,$(PW_CHECK),check_clock_weak,scripts/check_clock.tcl) > $(PW_CHECK)/weak_memory_gate.log 2>&1; then \
+		echo "power: the clock check passed a memory gate of the small cell, see $(PW_CHECK)/weak_memory_gate.log"; exit 1; fi
+	@grep 'memory pin slew worst .* MISSED' $(PW_CHECK)/weak_memory_gate.log
+	@echo "power: the clock check refused the slow edge at the macro clock pin, as it must"

@@ -109,6 +109,18 @@ foreach clock [get_clocks *] {
         }
     }
 
+    # Take each pin once, since the timer counts some memories as registers too
+    array unset seen_pin
+    set unique {}
+    foreach pin $pins {
+        set pin_name [get_full_name $pin]
+        if {![info exists seen_pin($pin_name)]} {
+            set seen_pin($pin_name) 1
+            lappend unique $pin
+        }
+    }
+    set pins $unique
+
     # Measure skew and insertion over all of them
     set count 0
     set sum 0.0
