@@ -12,7 +12,8 @@ The plan of release 1.3, the three-lane derivative, was reviewed in the
 same way, and its cases follow as T1 to T3. The spare-cell plan of
 release 1.4 was reviewed in the same way, and its cases follow as U1 to
 U4. The metal-only change of release 1.5 was reviewed in the same way,
-and its cases follow as W1 to W3.
+and its cases follow as W1 to W3. The power recovery of release 1.6 was
+reviewed in the same way, and its cases follow as P1 to P3.
 Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -354,3 +355,46 @@ Bench runs are named by their ``+test`` argument.
      - the stage's run record: eight spares and four tie nets cleared,
        all 153 tie nets and the 1,828 free spare gates marked again in
        the final database (run r24)
+   * - P1
+     - The lane gates' cell, ICGx1, cannot drive a macro clock pin. Into
+       27 fF it gives a 385 ps edge at SS and 237 ps at TT, beyond the
+       macro Liberty's 227 ps and the sign-off's clock slew limit, and
+       adds 192 ps, so the slot buffer's ``fab_clk`` read pins would
+       arrive about 130 ps after the fabric registers, and a lane's
+       macros behind two ICGx1 in series would use most of the skew and
+       insertion budgets.
+     - high
+     - The memory gates are ICGx8DC cells, through the wrapper's
+       ``DRIVE = 8``, each driving its pin alone beside the macro, and
+       the lane gates keep ICGx1. The flow takes out the root buffer that
+       the tree builder puts behind each memory gate.
+     - the whole sign-off's clock and electrical checks, and the
+       project's clock check with the slew, skew and insertion of every
+       macro clock pin beside the registers' (run r26)
+   * - P2
+     - A register gate that opens on its load alone stays shut during a
+       core reset, so the geometry registers keep their values (for
+       example ``last_beat`` 255 after a packet with N = 512), and the
+       next 513-beat cell is parsed with the old geometry.
+     - medium
+     - Every register gate is held open during the reset that clears its
+       group: the geometry gate on the functional core reset, the header
+       gate on the egress reset. The held pairs have no reset and need
+       no term. The memory gates need none either, since memory contents
+       are not reset.
+     - the ``geometry_reset`` run, which passes on release 1.5's and
+       release 1.6's sources and fails on a copy whose geometry gate
+       opens on the load alone (``make power-gate-fault``); the proof of
+       release 1.6's netlist, memory gates made wires, against release
+       1.5's RTL with the register gates as enables (run r26)
+   * - P3
+     - Moving the history read request a cycle earlier, as the plan had
+       it, would break the kernel's two-cycle tag pipeline, and the
+       request is not a late enable: about +420 ps of gating slack at SS.
+     - low
+     - The request stays as it is, and the run record gives the gating
+       slack of every gate.
+     - ``make power-gating-slack``: every one of the 36 gates meets at
+       SS on the whole sign-off's parasitics, the geometry gate with the
+       least (+214.0 ps) and the history buffer gates from +229.5 ps
+       (run r26)

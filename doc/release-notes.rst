@@ -1,13 +1,43 @@
 Release notes
 =============
 
-Releases 1.0, 1.1, 1.2, 1.4 and 1.5 share one footprint: outline, pin
-positions and macro places, and release 1.5 shares release 1.4's base
-masks. No release is signed off. Each whole
+Releases 1.0, 1.1, 1.2, 1.4, 1.5 and 1.6 share one footprint: outline,
+pin positions and macro places, and release 1.5 shares release 1.4's
+base masks. No release is signed off. Each whole
 sign-off run (r13, r15, r17, r19, r20, r22, r24) gives SIGNOFF OPEN with the
 items that ``signoff/pending`` lists open, and the release run of the
 sign-off command gives SIGNOFF FAIL for those items alone, because a
 release admits nothing open.
+
+Release 1.6
+-----------
+
+Release 1.6, level ``rid_imager_1_6``, is release 1.5's function cycle
+for cycle at every port, laid out anew in release 1.0's outline, pin
+positions and macro places with release 1.4's spare plan. It is not yet
+released. Its RTL and testbench patches are in ``eco/power/``, applied
+to release 1.5's patched copy, its settings and views in ``power/`` and
+its build in ``build/power``. Its figures come from run r26.
+
+* Each of the 30 macro clock pins has its own ICGx8DC gate, opened by
+  that port's enable and placed beside the pin, which it drives alone.
+  The geometry registers, the egress held pairs and the slot headers
+  have ICGx1 gates, each held open through the reset that clears its
+  group (specification, Clock gates of release 1.6).
+* The sustained workload takes 136.3 mW [est.] against release 1.5's
+  174.4 mW and the goal of 157.0 mW. Nearly all of the saving is the
+  memories' clock pin energy as their Liberty counts it, which a real
+  SRAM does not spend in full in a deselected cycle.
+* Setup +22.1 ps at SS and hold +12.9 ps at FF in both modes, skew
+  26.4 ps and insertion 266.7 ps on ``core_clk`` with the macro pins
+  counted, static drop 1.01%, SLVT 7.0%, rule counts 0/0/0.
+* The design review lists the three cases of the plan's review as P1 to
+  P3.
+
+.. image:: ../runs/power-gates.png
+
+The picture shows release 1.6's routed block with the 30 memory clock
+gates marked beside their macros' pin edges.
 
 Release 1.5
 -----------

@@ -1248,10 +1248,10 @@ A gate's enable must settle before the rising edge at the gate, which
 comes earlier than the edge at its registers or macro pin by the gate's
 own delay. The clock-gating check holds it there at SS with the full
 setup uncertainty, and no exception is written for a gating check. The
-history read request, combinational from the kernel's start pulse, is the
-latest enable and stays as it is, because moving it a cycle earlier would
-break the kernel's two-cycle tag pipeline. The gating slack of every
-gate is in the run record.
+history read request, combinational from the kernel's start pulse, stays
+as it is, because moving it a cycle earlier would break the kernel's
+two-cycle tag pipeline, and it meets the check with over 200 ps to
+spare. The gating slack of every gate is in the run record (r26).
 
 Every gate's test pin is on ``scan_en``, so in scan shift every macro
 and register clock runs as in release 1.5, and every gated register is
