@@ -7,7 +7,13 @@ patched copy of those sources, taken as an ECO on release 1.0's routed
 database. Releases 1.2, 1.3 and 1.4 are built from their own synthesis of
 that patched copy, with their own settings. Release 1.5 is a metal-only
 change on release 1.4's routed database, with its own patches on that
-copy in ``eco/restart/``. Each stage of the flow keeps a
+copy in ``eco/restart/``. Release 1.6 is built from its own synthesis of
+release 1.5's patched copy with the patches in ``eco/power/``, in
+release 1.0's outline with release 1.4's spares, and its flow settings
+add three stages of its own: ``memory_gates`` after placement,
+``memory_clocks`` after the tree and ``trunk_repair`` after routing
+(``PLACE_EXTRA_STAGES``, ``CTS_EXTRA_STAGES`` and ``ROUTE_EXTRA_STAGES``
+in ``power/settings.mk``). Each stage of the flow keeps a
 content stamp, so a stage is redone when the content of its inputs
 changes and never for a file's date alone.
 
@@ -20,6 +26,7 @@ release   sign-off level          build folder         layout target          fl
 1.3       ``rid_imager_lanes3``   ``build/lanes3``     ``make lanes3-gds``    ``lanes3/settings.mk``
 1.4       ``rid_imager_1_4``      ``build/spares``     ``make spares-gds``    ``spares/settings.mk``
 1.5       ``rid_imager_1_5``      ``build/metal``      ``make metal-gds``     ``metal/settings.mk``
+1.6       ``rid_imager_1_6``      ``build/power``      ``make power-gds``     ``power/settings.mk``
 ========  ======================  ===================  =====================  ========================
 
 Setting up
@@ -122,7 +129,7 @@ fails. It runs in two parts:
    holds its DEF to its sum. The later releases share release 1.0's
    layout and release 1.1's patched copy, so these are built once, before
    any release's steps start.
-2. One target for each release, ``signoff-1.0`` to ``signoff-1.5``, each
+2. One target for each release, ``signoff-1.0`` to ``signoff-1.6``, each
    running its steps in order.
 
 ============  ==============================================================
@@ -146,12 +153,19 @@ signoff-1.5   ``metal-whole-signoff``, ``metal-checks``, ``metal-check-sdc``,
               ``metal-check-spares``, ``metal-check-spares-fault``,
               ``metal-mask-list``, ``metal-mask-list-fault``,
               ``metal-paths-through``
+signoff-1.6   ``power-whole-signoff``, ``power-checks``,
+              ``power-clocks-fault``, ``power-check-sdc``,
+              ``power-bench-cross``, ``power-gate-fault``,
+              ``power-equivalence-1-5``, ``power-equivalence-1-5-whole``,
+              ``power-check-spares-fault``, ``power-spare-table``,
+              ``power-gating-slack``, ``power-table``
 ============  ==============================================================
 
 Each ``*-whole-signoff`` step streams the GDS, writes the views and runs
 the whole sign-off of its configuration (``signoff/rid_imager.toml``,
 ``signoff/rid_imager_1_1.toml``, ``signoff/rid_imager_1200.toml``,
-``signoff/rid_imager_lanes3.toml``, ``signoff/rid_imager_1_4.toml``),
+``signoff/rid_imager_lanes3.toml``, ``signoff/rid_imager_1_4.toml``,
+``signoff/rid_imager_1_5.toml``, ``signoff/rid_imager_1_6.toml``),
 keeping its exit status in ``build/signoff/CONFIG.status``. Without
 ``-j`` the releases run one after another. With ``make -j N signoff``
 up to N jobs run at once, so releases run side by side::
@@ -200,11 +214,11 @@ target                            what it does
 ================================  ==================================================
 ``make ci``                       the test command's steps, as above
 ``make release-defs``             every release's layout, and the final DEFs of
-                                  releases 1.0 to 1.5 against their SHA-256
+                                  releases 1.0 to 1.6 against their SHA-256
 ``make signoff``                  every release's layout, whole sign-off, own
                                   checks and faults, side by side with ``-j N``
 ``make signoff-1.0`` to           one release's sign-off steps (start several
-``make signoff-1.5``              only after ``make release-defs``)
+``make signoff-1.6``              only after ``make release-defs``)
 ``make views``                    netlist, abstract, parasitics, timing models and
                                   constraints of both modes into ``build/views``
 ``make views-commit``             copies the small views into ``views/``
@@ -289,6 +303,34 @@ target                            what it does
 ``make metal-mask-list``          the masks that release 1.5 changes, against
                                   release 1.4's GDS, with a ``-fault`` twin
 ``make metal-picture-used``       the used spares and the changed nets' wiring
+``make power-gds``                release 1.6: release 1.5's copy with the power
+                                  patches, its synthesis and its layout in
+                                  ``build/power``
+``make power-TARGET``             ``views``, ``views-commit``, ``check-sdc``,
+                                  ``worst-paths``, ``clocks`` and more on
+                                  release 1.6's layout
+``make power-whole-signoff``      the GDS, the views and the whole sign-off of
+                                  release 1.6
+``make power-checks``             the own checks, with the spare and clock net
+                                  checks
+``make power-clocks-fault``       the clock check on a copy whose memory gate has
+                                  the small cell, which must fail
+``make power-bench``,             release 1.6's testbench runs, release 1.5's
+``make power-bench-cross``        bench on release 1.6's sources and the geometry
+                                  reset run on release 1.5's, which must pass
+``make power-gate-fault``         the geometry reset run on a copy whose geometry
+                                  gate opens on the load alone, which must fail
+``make power-equivalence-1-5``    release 1.6's netlist, memory gates made wires,
+                                  against release 1.5's RTL, with a ``-whole``
+                                  twin that must differ at a macro clock pin
+``make power-check-spares``,      the spare and clock net checks of release 1.4 on
+``make power-check-clock-nets``   release 1.6's layout, with a ``-fault`` twin of
+                                  the first
+``make power-gating-slack``       setup and hold slack of every clock gate's
+                                  enable at SS, on the whole run's parasitics
+``make power-table``              access rates and power by group and memory,
+                                  against release 1.5's whole run
+``make power-picture-gates``      the routed layout with the memory gates marked
 ================================  ==================================================
 
 Each of ``check-sdc``, ``check-models``, ``abstract`` and
@@ -306,7 +348,9 @@ The whole sign-off runs end SIGNOFF OPEN with the items of
 * Mutants. 25 of 30 are caught against a bar of 26 in releases 1.0,
   1.1, 1.2, 1.4 and 1.5, the same five survivors in code that neither the
   ECO, the grade nor the spares change, and 24 of 30 in release 1.3
-  (r19). Three attempts with new stimulus and exact checks caught none
+  (r19). Release 1.6's draw also catches 25 of 30, with four of the
+  earlier survivors and one that holds a memory gate open, which only
+  the power shows (r26). Three attempts with new stimulus and exact checks caught none
   of release 1.0's survivors (r03, r09). A fourth, with the sign-off's
   ``patience`` at 10, gave the same verdicts, because the prover keeps
   its own processor-time limits of 20 s and 15 s, so the row starts with
