@@ -170,7 +170,9 @@ The geometry gate's enable, the header decode of ingress, is the latest.
 Among the memory gates the history buffers' have the least slack, from
 +229.5 ps, because their enable comes from the kernel's read request,
 as review case 3 expected. The slot buffer's read gates on ``fab_clk``
-have about +600 ps.
+have about +600 ps. The whole table is ``runs/r26-gating-slack.txt``, and the access
+rates and power of every macro port and memory before and after are
+``runs/r26-power-table.rst``, both as their scripts wrote them.
 
 Clock tree
 ----------

@@ -60,6 +60,7 @@ foreach inst [$block getInsts] {
 
 # Write the gates from the least slack up
 set report [open $env(GATING_REPORT) w]
+puts $report "# Enable slack of every clock gate at the slow corner, in ps, written by scripts/gating_slack.tcl from $env(GATING_DEF)"
 puts $report [format "%-9s %-9s %-22s %s -> %s" setup_ps hold_ps cell gate drives]
 set failing 0
 foreach row [lsort -real -index 0 $rows] {

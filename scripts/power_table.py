@@ -70,7 +70,7 @@ def main():
     args = parser.parse_args()
 
     runs = [read_run(args.before), read_run(args.after)]
-    lines = []
+    lines = [f".. Written by scripts/power_table.py from the whole sign-off runs {args.names[0]} and {args.names[1]}", ""]
 
     # Access rate of each macro port: the enable's share of cycles, and the clock pin's pulses
     macros = sorted(name for name, row in runs[1][2].items() if row[0] in PORTS)
