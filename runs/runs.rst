@@ -35,6 +35,7 @@ r23  release 1.4, release runs   GDS, sign-off       +24.8      0      +13.0    
 r24  release 1.5, metal-only     ECO, sign-off       +24.8      0      +13.0      0         0               31,811
 r25  release 1.5, release runs   GDS, all releases   +24.8      0      +13.0      0         0               31,811
 r26  release 1.6, clock gates    GDS, sign-off       +22.1      0      +12.9      43 [9]    0               31,811
+r27  release 1.6, release runs   GDS, all releases   +22.1      0      +12.9      43 [9]    0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
