@@ -447,12 +447,13 @@ Test
 Every functional register is a mux-D scan flop. The only registers outside
 the chains are the first two stages of the three reset synchronizers.
 
-To test, hold ``scan_mode`` high, which opens the clock gates' test path
-and lets the resets bypass their synchronizers. ``scan_en`` high selects
-shift. Shift runs at 100 MHz on both clocks. In functional mode hold
-``scan_en`` and ``scan_mode`` low, as the functional constraints assume.
-ASAP7 scan flops have only an inverted output, so a chain of odd length
-returns the pattern inverted.
+To test, hold ``scan_mode`` high, which lets the resets bypass their
+synchronizers. ``scan_en`` high selects shift and opens every clock
+gate; in capture the gates follow their functional enables. Shift runs
+at 100 MHz on both clocks. In functional mode hold ``scan_en`` and
+``scan_mode`` low, as the functional constraints assume. ASAP7 scan
+flops have only an inverted output, so a chain of odd length returns the
+pattern inverted.
 
 Release 1.2 stitches its own chains from its own placement, on the
 same clocks. So does release 1.3, whose chains are longer by its third

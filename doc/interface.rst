@@ -27,8 +27,8 @@ port                dir    width  clock       use
 ``out_tvalid``      out    1      fab_clk     AXI4-Stream valid
 ``out_tlast``       out    1      fab_clk     last beat of a packet
 ``out_tready``      in     1      fab_clk     AXI4-Stream ready
-``scan_en``         in     1                  scan shift enable
-``scan_mode``       in     1                  test mode: clock-gate test enable, reset bypass
+``scan_en``         in     1                  scan shift enable, clock-gate test enable
+``scan_mode``       in     1                  test mode: reset bypass
 ``scan_in``         in     8                  chain inputs, chains 0 to 6 on core_clk, 7 on fab_clk
 ``scan_out``        out    8                  chain outputs
 ==================  =====  =====  ==========  =================================================
@@ -38,10 +38,11 @@ are both high. ``in_ready`` may fall while ``in_valid`` is high; the
 resampler then holds the beat. ``in_ready`` is low while the core reset
 is active, and ``out_tvalid`` is low while the fabric reset is active.
 Neither port offers a transfer until the logic behind it has left reset,
-which takes three edges of the port's clock after the reset rises (two in
-the synchronizer and one in the functional reset register, as the
+which takes three edges of the port's clock after the reset rises (two
+in the synchronizer and one in the functional reset register, as the
 specification's Resets section describes). Both therefore stay low on
-those three edges too.
+those three edges too. ``in_ready`` rises after the fourth ``core_clk``
+edge, so the first beat can be taken on the fifth.
 
 Ingress packets
 ---------------
@@ -111,8 +112,9 @@ Window-table packet
 
 The header holds the first table address in bits 5 to 0. Each further
 beat holds one 28-bit entry in bits 27 to 0, written to the next address
-modulo 64 in every lane's table. The header waits, with ``in_ready`` low,
-until every lane has finished every cell accepted before it.
+modulo 64 in every lane's table, and bits 63 to 28 are ignored. The
+header waits, with ``in_ready`` low, until every lane has finished every
+cell accepted before it.
 
 Egress packets
 --------------

@@ -286,7 +286,10 @@ A lane works in frame periods of 64 enabled lane cycles. In each period
 the kernel engine computes frame ``g``, the feeder and FFT take frame
 ``g - 1``, and the output stage receives the FFT output of frame
 ``g - 2`` and sends frame ``g - 3``. A period with no frame to start
-carries an empty slot through the same schedule.
+carries an empty slot through the same schedule. A lane starts a cell at
+the first boundary of its free-running 64-cycle frame period that comes
+after both the cell's load and the start of the previous cell's last
+frame. The latency to the first packet is not specified further.
 
 Cycle 0 of a period is the first cycle of the kernel's frame. Relative
 to the first FFT input of a frame:
@@ -399,9 +402,10 @@ before the reset.
 Ingress
 ~~~~~~~
 
-The ``k``-th cell accepted after reset goes to lane ``k mod LANES``. Ingress stalls a
-cell header (``in_ready`` low) while that lane has no free history
-buffer. A lane copies the geometry registers when it takes a cell, so a
+The ``k``-th cell accepted after reset goes to lane ``k mod LANES``.
+When that lane has no free history buffer, ingress takes the cell header
+and at most one further beat, then holds ``in_ready`` low until a buffer
+is free. A lane copies the geometry registers when it takes a cell, so a
 geometry packet applies to every cell that follows it in the stream.
 
 Releases 1.0 to 1.4 count the cells from reset only, both for the lane
@@ -495,12 +499,16 @@ Throughput
 ~~~~~~~~~~
 
 Each lane finishes one frame, which holds two distributions, in every 64
-enabled cycles. While ``out_tready`` stays high and the cells hold enough
-frames for ingress to keep up (see Budgets), the block therefore
+enabled cycles. While ``out_tready`` stays high and the cells hold
+enough frames for ingress to keep up (see Budgets), the block therefore
 delivers one distribution every ``32 / LANES`` core cycles, up to the
 limit of egress. Egress sends the 16 beats of a frame at one beat per
 ``fab_clk`` cycle, which is one distribution per 10 ns in every release.
-That is 11.0 core cycles at 909 ps and 12.0 at 833 ps.
+That is 11.0 core cycles at 909 ps and 12.0 at 833 ps. In releases 1.5
+and 1.6 each accepted geometry packet sends the next cell to lane 0, so
+these rates assume that the cells between geometry packets load the
+lanes evenly. With a geometry packet before every cell, every cell goes
+to lane 0 and the block delivers one lane's rate.
 
 Three lanes at full rate would send 48 beats per 64 core cycles, which
 is 103% of the egress bus at 909 ps and 112.5% at 833 ps. At ``LANES = 3`` egress
