@@ -125,6 +125,9 @@ export RESULTS_DIR     := $(LAYOUT_DIR)
 export REPORTS_DIR     := $(LAYOUT_DIR)/reports
 export NUM_CORES       := $(THREADS)
 export PRE_GLOBAL_ROUTE_TCL := $(ROUTE_HOOK)
+# The final stage of a frozen release goes on past a rule count, which its rules check reports. A
+# release laid out anew sets 1 in its settings.
+export RULE_COUNT_STOP ?= 0
 
 # Layout stages, each reading the database of the one before
 FLOORPLAN_STAGES := floorplan scan_swap macros pins pdn
@@ -142,7 +145,7 @@ previous := $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUT_$(stage) := $(previous))$(eval previous := $(LAYOUT_DIR)/$(stage).odb))
 
 define layout-stage
-$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route $(ROUTE_EXTRA_STAGES) eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(filter place,$(1)),$(SPARE_SCRIPT)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(LAYOUT_THREADS)))
+$(eval $(call stamp-rule,$(1),flow/$(1).tcl $(call helpers-of,$(1)) $(if $(filter route $(ROUTE_EXTRA_STAGES) eco,$(1)),$(ROUTE_HOOK)) $(if $(filter final trunk_repair,$(1)),scripts/rules/count_rules.tcl) $(if $(filter pins,$(1)),$(PINS_DEF)) $(if $(filter place,$(1)),$(SPARE_SCRIPT)) $(if $(shell grep -l SDC_FILE flow/$(1).tcl 2>/dev/null),$(SDC_FILES)) $(FLOW_SETTINGS) tools/tools.mk $(STAMPS)/rules.sha256 $(INPUT_$(1)),$(TOOL_VERSIONS) $(LAYOUT_THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 $(RULES_DIR)/rules.tcl $(call stage-libs,$(1))
 	@echo "layout: $(1)"
 	@mkdir -p $(LAYOUT_DIR)/reports
@@ -287,11 +290,27 @@ clean:
 		$(BUILD)/views $(BUILD)/paths $(BUILD)/bench_lanes* $(BUILD)/synth_lanes*
 
 # Project's own checks on the final layout
-.PHONY: rules-count scan-shift vt checks signoff whole-signoff
+.PHONY: rules-count rules-count-fault scan-shift vt checks signoff whole-signoff
 
 rules-count: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
 	COUNT_DB=$< $(call run-layout,$(CHECK_DIR),count_rules,scripts/rules/count_rules.tcl) | grep '^Count:'
+
+# The counter on a copy of the final layout with a 0.2 um M5 wire on the core_clk root, which must
+# count one clock violation more than the final stage found, at the planted wire
+rules-count-fault: $(FINAL_ODB) tests/cases/rules_short_trunk_drop.tcl
+	@mkdir -p $(CHECK_DIR)
+	INPUT_DB=$< OUTPUT_DB=$(CHECK_DIR)/short_trunk_drop.odb \
+		$(call run-layout,$(CHECK_DIR),short_trunk_drop,tests/cases/rules_short_trunk_drop.tcl)
+	@COUNT_DB=$(CHECK_DIR)/short_trunk_drop.odb $(call run-layout,$(CHECK_DIR),count_short_trunk_drop,scripts/rules/count_rules.tcl) \
+		> $(CHECK_DIR)/short_trunk_drop.txt 2>&1 || true
+	@before=$$(sed -n 's/^Count: clock \([0-9]*\)$$/\1/p' $(REPORTS_DIR)/rules.rpt); \
+	after=$$(sed -n 's/^Count: clock \([0-9]*\)$$/\1/p' $(CHECK_DIR)/short_trunk_drop.txt); \
+	[ -n "$$before" ] && [ -n "$$after" ] || { echo "rules: a clock count is missing, see $(CHECK_DIR)/short_trunk_drop.txt"; exit 1; }; \
+	grep '^Count: clock trunk core_clk on M5 at 72.996 107.988 73.020 108.212$$' $(CHECK_DIR)/short_trunk_drop.txt \
+		|| { echo "rules: the counter did not report the planted wire"; exit 1; }; \
+	[ $$after = $$((before + 1)) ] || { echo "rules: clock count $$after on the copy against $$before"; exit 1; }; \
+	echo "rules: the counter found the 0.2 um M5 trunk wire, clock count $$before to $$after, as it must"
 
 scan-shift: $(FINAL_ODB)
 	$(call run-scan-shift,$<,$(CHECK_DIR)/scan)

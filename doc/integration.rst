@@ -512,18 +512,29 @@ the values that the flow and the counter share, ``padded_masters.txt`` the
 padded masters and ``clock_ndr.tcl`` the trunk's non-default rule.
 ``make rules-count`` counts each rule's violations in
 ``build/layout/final.odb``, prints each count and exits with an error
-unless all three are zero.
+unless all three are zero, and ``make rules-count-fault`` shows that a
+0.2 um M5 piece on the ``core_clk`` root counts. Every clock trunk wire
+below M6 counts, except the via stack that lands on a pin of its net,
+whose wires stay within 0.15 um of the pin (Ipatinga-RID specification,
+Clocks and power). Each release's final layout counts as follows (run
+r28).
 
-=========================  ==========  ===
-rule                       violations  run
-=========================  ==========  ===
-padding                    0           r13
-clock trunks on M6 and M7  0           r13
-reserved M7 tracks         0           r13
-=========================  ==========  ===
+=======  =======  ================  ==================
+release  padding  clock trunks      reserved M7 tracks
+=======  =======  ================  ==================
+1.0      0        10                0
+1.1      0        10                0
+1.2      0        6                 0
+1.3      0        17                0
+1.4      0        8                 0
+1.5      0        8                 0
+1.6      0        0                 0
+=======  =======  ================  ==================
 
-Release 1.4's counts (``make spares-rules-count``) are 0, 0 and 0 as
-well, in run r22.
+The trunk counts of releases 1.0 to 1.5 are wires of 0.03 to 0.27 um
+on M4 and M5 beside buffer pins, where the router left a pin's via stack
+sideways to reach a free M6 track. Those layouts stay as they were
+released, and each count stands in the pending list.
 
 Spare cells
 -----------

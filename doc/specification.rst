@@ -1154,14 +1154,17 @@ Release 1.4 runs release 1.1's RTL with release 1.0's constraints,
 unchanged, in release 1.0's outline, and its spare flops join the trees
 of both clocks (Spare cells).
 
-Each clock has one tree. Every clock net above the leaf drivers routes on
-M6 and M7 only, at twice the minimum spacing, and an M7 trunk takes only
-the middle track of each usable group of three, so that it keeps double
-spacing when the chip routes on the reserved tracks beside it. Leaf nets
-route like signals. The SRAM clock pins hang on the register tree. Each
-domain is held to 80 ps of skew and 350 ps of insertion delay, and port
-registers are kept near the mean arrival, since the port budgets count
-from it.
+Each clock has one tree. Every clock net above the leaf drivers routes
+on M6 and M7 only, at twice the minimum spacing, and an M7 trunk takes
+only the middle track of each usable group of three, so that it keeps
+double spacing when the chip routes on the reserved tracks beside it.
+The only metal of such a net below M6 is the via stack that lands on a
+cell pin or on the clock's block pin, whose wires stay within 0.15 um of
+that pin: the step of two M6 tracks (0.128 um) to a double-spaced trunk
+track, and a line end. Leaf nets route like signals. The SRAM clock pins
+hang on the register tree. Each domain is held to 80 ps of skew and
+350 ps of insertion delay, and port registers are kept near the mean
+arrival, since the port budgets count from it.
 
 Supply straps run on M8 and M9 and are fed from block pins on M9.
 Standard-cell rails are on M1 and M2. Lower straps are added only where

@@ -9,7 +9,18 @@ foreach line [split [read [set file [open $report]]] \n] {
     }
 }
 close $file
-if {$failed} {
-    puts "Rule count: the counter found violations or failed; see $report"
+set totals [regexp -all -line {^Count: (padding|clock|reserved) [0-9]+$} [read [set file [open $report]]]]
+close $file
+if {$totals != 3} {
+    puts "Rule count: the counter did not finish; see $report"
     exit 1
+}
+
+# Stop on any count, except in a frozen release's layout, which make rebuilds as it was released
+if {$failed} {
+    if {![info exists env(RULE_COUNT_STOP)] || $env(RULE_COUNT_STOP)} {
+        puts "Rule count: the counter found violations; see $report"
+        exit 1
+    }
+    puts "Rule count: violations in a frozen layout, which its rules check reports; see $report"
 }

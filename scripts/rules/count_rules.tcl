@@ -243,19 +243,43 @@ foreach shape $m7_shapes {
     }
 }
 
-# Clock trunks: layers, track index on M7 and double spacing to other nets on M6 and M7
+# Clock trunks: layers, track index on M7 and double spacing to other nets on M6 and M7. A wire
+# below M6 counts at any length, unless it belongs to the via stack that lands on a cell pin or
+# block pin of its net, which stays within 0.15 um of that pin: the step of two M6 tracks
+# (0.128 um) to a double-spaced trunk track, and a line end.
+set stack_reach [expr {round(0.15 * $dbu)}]
+proc landing_pins {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    return $boxes
+}
+proc in_pin_stack {pins left bottom right top} {
+    global stack_reach
+    foreach pin $pins {
+        if {$left >= [$pin xMin] - $stack_reach && $right <= [$pin xMax] + $stack_reach
+            && $bottom >= [$pin yMin] - $stack_reach && $top <= [$pin yMax] + $stack_reach} {
+            return 1
+        }
+    }
+    return 0
+}
 set clock 0
 set trunk_shapes {}
-set cell_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach name [array names trunk] {
+    set pins [landing_pins $trunk($name)]
     foreach box [wire_boxes $trunk($name)] {
         lassign $box layer kind left bottom right top
-        set length [expr {max($right - $left, $top - $bottom)}]
         if {$layer ni $rule_trunk_layers} {
-            if {$kind eq "wire" && $length > $cell_height} {
+            if {$kind eq "wire" && ![in_pin_stack $pins $left $bottom $right $top]} {
                 incr clock
-                puts [format "Count: clock trunk %s on %s at %.3f %.3f" $name $layer \
-                    [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]]
+                puts [format "Count: clock trunk %s on %s at %.3f %.3f %.3f %.3f" $name $layer \
+                    [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+                    [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
             }
             continue
         }
