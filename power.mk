@@ -12,7 +12,7 @@ power-make = $(MAKE) --no-print-directory BUILD=$(PW_DIR) \
 	FLOORPLAN_REFERENCE=$(LAYOUT_DIR)/final.def PARASITICS_DIR=$(BUILD)/signoff/$(PW_NAME)/parasitics
 
 PW_TARGETS := synth place floorplan cts route eco gds picture clocks equivalence fourstate check \
-	views views-commit views-sums check-sdc worst-paths rules-count scan-shift vt
+	views views-commit views-sums check-sdc worst-paths rules-count rules-count-fault scan-shift vt
 
 .PHONY: $(PW_TARGETS:%=power-%) power-whole-signoff power-signoff-ci
 
@@ -73,7 +73,10 @@ power-gating-slack: $(PW_DEF)
 		&& status=0 || status=$$?; grep '^Gating slack' $(PW_CHECK)/gating_slack.log; exit $$status
 
 # Access rates and power by group and by memory, against release 1.5's whole run
+# In make signoff the two whole runs go side by side, so wait up to four hours for release 1.5's to end.
 power-table: $(PW_SIGNOFF)/report.json
+	@for wait in $$(seq 720); do [ -f $(BUILD)/signoff/$(MT_NAME).status ] && break; sleep 20; done; \
+	[ -f $(BUILD)/signoff/$(MT_NAME).status ] || { echo "power: release 1.5's whole run has not ended"; exit 1; }
 	python3 scripts/power_table.py --before $(BUILD)/signoff/$(MT_NAME) --after $(PW_SIGNOFF) --names 1.5 1.6 \
 		--out $(PW_REPORTS)/power_table.rst
 
@@ -96,11 +99,12 @@ power-checks: $(PW_DESIGN) $(LAYOUT_DIR)/final.def
 	if [ -n "$$failed" ]; then echo "POWER CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "POWER CHECKS PASS: checks power-check-spares power-check-clock-nets"
 
-# Release 1.6's steps in make signoff: its whole run, own checks and port slack, the benches across
-# releases and the gate fault, the equivalence with release 1.5's RTL, the spare checks and table,
-# the gating slack and the power table on the whole run
+# Release 1.6's steps in make signoff: its whole run, own checks and port slack, the rule counter's
+# fault, the benches across releases, the gate fault and the window-table runs, the equivalence with
+# release 1.5's RTL, the spare checks and table, the gating slack and the power table on the whole run
 SIGNOFF_RELEASES  += 1.6
-SIGNOFF_STEPS_1.6 := power-whole-signoff power-checks power-clocks-fault power-check-sdc power-bench-cross power-gate-fault \
+SIGNOFF_STEPS_1.6 := power-whole-signoff power-checks power-clocks-fault power-rules-count-fault power-check-sdc \
+	power-bench-cross power-gate-fault power-table-fault power-table-lanes3 power-table-earlier \
 	power-equivalence-1-5 power-equivalence-1-5-whole power-check-spares-fault power-spare-table \
 	power-gating-slack power-table
 SIGNOFF_CONFIGS   += $(PW_NAME)

@@ -4,18 +4,24 @@ Build guide
 Every release of ``rid_imager`` is built from this checkout. Release 1.0
 is synthesized and laid out from the RTL in ``rtl/``. Release 1.1 is a
 patched copy of those sources, taken as an ECO on release 1.0's routed
-database. Releases 1.2, 1.3 and 1.4 are built from their own synthesis of
-that patched copy, with their own settings. Release 1.5 is a metal-only
-change on release 1.4's routed database, with its own patches on that
-copy in ``eco/restart/``. Release 1.6 is built from its own synthesis of
-release 1.5's patched copy with the patches in ``eco/power/``, in
-release 1.0's outline with release 1.4's spares, and its flow settings
-add three stages of its own: ``memory_gates`` after placement,
-``memory_clocks`` after the tree and ``trunk_repair`` after routing
+database. Releases 1.2, 1.3 and 1.4 are built from their own synthesis
+of that patched copy, with their own settings. Release 1.5 is a
+metal-only change on release 1.4's routed database, with its own patches
+on that copy in ``eco/restart/``. Release 1.6 is built from its own
+synthesis of release 1.5's patched copy with the patches in
+``eco/power/`` and the window-table repair in ``eco/table/``, in release
+1.0's outline with release 1.4's spares, and its flow settings add three
+stages of its own: ``memory_gates`` after placement, ``memory_clocks``
+after the tree and ``trunk_repair`` after routing
 (``PLACE_EXTRA_STAGES``, ``CTS_EXTRA_STAGES`` and ``ROUTE_EXTRA_STAGES``
-in ``power/settings.mk``). Each stage of the flow keeps a
-content stamp, so a stage is redone when the content of its inputs
-changes and never for a file's date alone.
+in ``power/settings.mk``). Its settings also repair setup to 20 ps on
+the routed database (``ECO_SETUP_MARGIN``) and stop the final stage on
+any rule count (``RULE_COUNT_STOP``). The final stage of every earlier
+release counts the rules into its ``reports/rules.rpt`` and goes on, so
+that make rebuilds each released layout as it was, and its
+``rules-count`` check reports what it finds. Each stage of the flow
+keeps a content stamp, so a stage is redone when the content of its
+inputs changes and never for a file's date alone.
 
 ========  ======================  ===================  =====================  ========================
 release   sign-off level          build folder         layout target          flow settings
@@ -154,8 +160,10 @@ signoff-1.5   ``metal-whole-signoff``, ``metal-checks``, ``metal-check-sdc``,
               ``metal-mask-list``, ``metal-mask-list-fault``,
               ``metal-paths-through``
 signoff-1.6   ``power-whole-signoff``, ``power-checks``,
-              ``power-clocks-fault``, ``power-check-sdc``,
-              ``power-bench-cross``, ``power-gate-fault``,
+              ``power-clocks-fault``, ``power-rules-count-fault``,
+              ``power-check-sdc``, ``power-bench-cross``,
+              ``power-gate-fault``, ``power-table-fault``,
+              ``power-table-lanes3``, ``power-table-earlier``,
               ``power-equivalence-1-5``, ``power-equivalence-1-5-whole``,
               ``power-check-spares-fault``, ``power-spare-table``,
               ``power-gating-slack``, ``power-table``
@@ -304,8 +312,8 @@ target                            what it does
                                   release 1.4's GDS, with a ``-fault`` twin
 ``make metal-picture-used``       the used spares and the changed nets' wiring
 ``make power-gds``                release 1.6: release 1.5's copy with the power
-                                  patches, its synthesis and its layout in
-                                  ``build/power``
+                                  patches and the window-table repair, its
+                                  synthesis and its layout in ``build/power``
 ``make power-TARGET``             ``views``, ``views-commit``, ``check-sdc``,
                                   ``worst-paths``, ``clocks`` and more on
                                   release 1.6's layout
@@ -320,9 +328,18 @@ target                            what it does
                                   reset run on release 1.5's, which must pass
 ``make power-gate-fault``         the geometry reset run on a copy whose geometry
                                   gate opens on the load alone, which must fail
+``make power-table-fault``        the window-table reset run on release 1.6's
+                                  sources before the repair, which must fail on
+                                  frames 4 and 5
+``make power-table-lanes3``       the same run at three lanes, which must pass
+                                  with the repair and fail before it
+``make power-table-earlier``      the same run on the sources of releases 1.0,
+                                  1.1 (also at three lanes) and 1.5, each of
+                                  which fails, as these releases lose the entry
 ``make power-equivalence-1-5``    release 1.6's netlist, memory gates made wires,
-                                  against release 1.5's RTL, with a ``-whole``
-                                  twin that must differ at a macro clock pin
+                                  against release 1.5's RTL with the window-table
+                                  repair, with a ``-whole`` twin that must differ
+                                  at a macro clock pin
 ``make power-check-spares``,      the spare and clock net checks of release 1.4 on
 ``make power-check-clock-nets``   release 1.6's layout, with a ``-fault`` twin of
                                   the first
@@ -333,8 +350,8 @@ target                            what it does
 ``make power-picture-gates``      the routed layout with the memory gates marked
 ================================  ==================================================
 
-Each of ``check-sdc``, ``check-models``, ``abstract`` and
-``lanes3-placed-ir`` has a ``-fault`` twin that runs it on a bad input
+Each of ``check-sdc``, ``check-models``, ``abstract``, ``rules-count``
+and ``lanes3-placed-ir`` has a ``-fault`` twin that runs it on a bad input
 and passes only when the check fails on it. The derivative's testbench
 builds without C++ optimization in the project's own targets, because
 release 1.1's testbench took 95 minutes to compile at -O1 under load.

@@ -113,8 +113,16 @@ Window-table packet
 The header holds the first table address in bits 5 to 0. Each further
 beat holds one 28-bit entry in bits 27 to 0, written to the next address
 modulo 64 in every lane's table, and bits 63 to 28 are ignored. The
-header waits, with ``in_ready`` low, until every lane has finished every
-cell accepted before it.
+header waits until every lane has finished every cell accepted before
+it. When the port takes the header while a lane still has a cell to
+finish, including a cell whose last beat ingress takes on the same edge,
+the block takes the header alone. ``in_ready`` is low from the next edge
+until every lane has finished. Every entry beat that the block takes is
+written, even when a core reset follows at once. A core reset during the
+wait ends the packet with no entry written, and the resampler abandons
+its remaining beats. Releases 1.0 to 1.5 take the first entry beat with
+the header and hold it through the wait, so a core reset during the wait
+loses that entry.
 
 Egress packets
 --------------

@@ -452,7 +452,10 @@ release 1.4's.
 A window-table packet is held at its header until every lane has
 finished all earlier cells. Its entries are then written into every
 lane's table, one per beat. No score read can therefore meet a table
-write, and no cell already in the block sees the new entries.
+write, and no cell already in the block sees the new entries. In release
+1.6 the port registers mark the start of each packet and drop
+``in_ready`` on the edge after a waiting table header, so that no entry
+beat waits in the skid buffer, which a core reset clears.
 
 At ``LANES = 3`` synthesis warns that two selects in ingress can reach
 past the end of their vectors. The lane pointer, which names the lane

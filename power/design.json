@@ -79,7 +79,7 @@
       "+test=fab_reset +seed=1",
       "+test=fab_reset +seed=2",
       "+test=random +seed=3",
-      "+test=geometry_reset +seed=1"
+      "+test=resets +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
