@@ -108,8 +108,9 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 1 [get_ports scan_mode]
 
+# Repair setup to the release's margin, 0 ps unless its settings give one
 set_mode func
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [expr {[info exists env(ECO_SETUP_MARGIN)] ? $env(ECO_SETUP_MARGIN) : 0}]
 
 # Place the added and resized cells and leave every other cell where it was
 set added {}

@@ -24,3 +24,10 @@ CTS_EXTRA_STAGES := memory_clocks
 
 # Routing: trunk nets that the router took below M6 near a strap, mended on the routed database
 ROUTE_EXTRA_STAGES := trunk_repair
+
+# Timing repair on the routed database: setup to 20 ps, over the sign-off goal of 15 ps, since the
+# port paths into the ingress ready register carry hold buffers
+export ECO_SETUP_MARGIN := 20
+
+# Final: stop on any manufacturability rule count
+export RULE_COUNT_STOP := 1

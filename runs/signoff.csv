@@ -70,19 +70,19 @@ rid_imager_1_5,synth_cells,51839
 rid_imager_1_5,timed_endpoints,52438
 rid_imager_1_5,wire_length_um,367904
 rid_imager_1_6,bench_core_cycles_per_distribution,16
-rid_imager_1_6,cell_area_um2,9043.49
+rid_imager_1_6,cell_area_um2,9056.6
 rid_imager_1_6,core_area_um2,30258.3
 rid_imager_1_6,die_area_um2,31811.3
-rid_imager_1_6,excepted_endpoints,2854
+rid_imager_1_6,excepted_endpoints,2856
 rid_imager_1_6,exceptions,13
-rid_imager_1_6,hold_slack_ns,0.012866
+rid_imager_1_6,hold_slack_ns,0.012371
 rid_imager_1_6,max_delays_ns,10.909
 rid_imager_1_6,period_ns,0.909
-rid_imager_1_6,power_mw,136.261
-rid_imager_1_6,setup_slack_ns,0.022074
-rid_imager_1_6,synth_cells,51753
-rid_imager_1_6,timed_endpoints,52534
-rid_imager_1_6,wire_length_um,369357
+rid_imager_1_6,power_mw,136.492
+rid_imager_1_6,setup_slack_ns,0.027079
+rid_imager_1_6,synth_cells,51421
+rid_imager_1_6,timed_endpoints,52527
+rid_imager_1_6,wire_length_um,360428
 rid_imager_lanes3,bench_core_cycles_per_distribution,11
 rid_imager_lanes3,bench_egress_occupancy_pct,100
 rid_imager_lanes3,cell_area_um2,13105.1

@@ -52,32 +52,32 @@ set_false_path -hold -from [get_cells u_egress.u_write.slot_header*] -to [get_cl
 # Budgets count from the mean clock arrival at the registers
 # At FF the clock pin of the register nearest the mean stands for it.
 # The timer takes its late arrival for -max budgets and its early one for -min:
-#   core_clk at g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK, late 160.371 ps, early 137.443 ps
-#   fab_clk at u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK, late 66.006 ps, early 55.476 ps
+#   core_clk at g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK, late 156.487 ps, early 133.578 ps
+#   fab_clk at u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK, late 71.530 ps, early 61.756 ps
 
 # Ingress, core_clk
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -max 590 [get_ports {in_data[*] in_valid in_last}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -min 0 [get_ports {in_data[*] in_valid in_last}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -max 590 [get_ports in_ready]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -min 0 [get_ports in_ready]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -max 590 [get_ports {in_data[*] in_valid in_last}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -min 0 [get_ports {in_data[*] in_valid in_last}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -max 590 [get_ports in_ready]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -min 0 [get_ports in_ready]
 
 # Egress, fab_clk
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -max 560 [get_ports out_tready]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -min 0 [get_ports out_tready]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -max 560 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -min 0 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -max 560 [get_ports out_tready]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -min 0 [get_ports out_tready]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -max 560 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -min 0 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast}]
 
 # Scan chains 0 to 6, core_clk, held to the ingress budget
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -max 590 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -max 590 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage5.line_re[1][12]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -max 590 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -max 590 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_front.u_feeder.packed_re[12]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Scan chain 7, fab_clk, held to the egress budget
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -max 560 [get_ports {scan_in[7]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -max 560 [get_ports {scan_out[7]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_user[42]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -max 560 [get_ports {scan_in[7]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -max 560 [get_ports {scan_out[7]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[50]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
 
 # Resets
 # Bound both resets to one core_clk period from their pins. They are

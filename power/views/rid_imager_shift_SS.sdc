@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 set_propagated_clock [all_clocks]
 
 # Test controls
-# Hold the test mode high, which opens the clock gates' test path and
-# lets the resets bypass their synchronizers.
+# Hold the test mode high, which lets the resets bypass their synchronizers.
+# The scan enable, timed as an input below, is every clock gate's test enable.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port environment, derates and clock crossings
@@ -51,23 +51,23 @@ set_false_path -hold -from [get_cells u_egress.u_write.slot_header*] -to [get_cl
 # Budgets count from the mean clock arrival at the registers
 # At SS the clock pin of the register nearest the mean stands for it.
 # The timer takes its late arrival for -max budgets and its early one for -min:
-#   core_clk at g_lane[1].u_lane.u_fft.u_stage6.line_re[0][2]$_DFF_P_/CLK, late 276.447 ps, early 232.829 ps
-#   fab_clk at u_egress.u_read.out_tuser[42]$_DFFE_PP_/CLK, late 115.217 ps, early 95.075 ps
+#   core_clk at g_lane[1].u_lane.u_fft.u_stage4.line_re[1][15]$_DFF_P_/CLK, late 269.891 ps, early 226.119 ps
+#   fab_clk at u_egress.u_read.skid_data[118]$_DFFE_PP_/CLK, late 127.014 ps, early 107.712 ps
 
 # Ports on core_clk, half the shift period outside the block. The scan
 # enable reaches the flops of both clocks but is timed against core_clk
 # alone: against fab_clk's earlier mean arrival its hold check at the core
 # flops would count the skew between the two trees as a miss.
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage6.line_re[0][2]$_DFF_P_/CLK}] -max 5000 [get_ports {in_data[*] in_valid in_last scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage6.line_re[0][2]$_DFF_P_/CLK}] -min 0 [get_ports {in_data[*] in_valid in_last scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage6.line_re[0][2]$_DFF_P_/CLK}] -max 5000 [get_ports {in_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage6.line_re[0][2]$_DFF_P_/CLK}] -min 0 [get_ports {in_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage4.line_re[1][15]$_DFF_P_/CLK}] -max 5000 [get_ports {in_data[*] in_valid in_last scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage4.line_re[1][15]$_DFF_P_/CLK}] -min 0 [get_ports {in_data[*] in_valid in_last scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage4.line_re[1][15]$_DFF_P_/CLK}] -max 5000 [get_ports {in_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[1].u_lane.u_fft.u_stage4.line_re[1][15]$_DFF_P_/CLK}] -min 0 [get_ports {in_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Ports on fab_clk, half the shift period outside the block
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.out_tuser[42]$_DFFE_PP_/CLK}] -max 5000 [get_ports {out_tready scan_in[7]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.out_tuser[42]$_DFFE_PP_/CLK}] -min 0 [get_ports {out_tready scan_in[7]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.out_tuser[42]$_DFFE_PP_/CLK}] -max 5000 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast scan_out[7]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.out_tuser[42]$_DFFE_PP_/CLK}] -min 0 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast scan_out[7]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[118]$_DFFE_PP_/CLK}] -max 5000 [get_ports {out_tready scan_in[7]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[118]$_DFFE_PP_/CLK}] -min 0 [get_ports {out_tready scan_in[7]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[118]$_DFFE_PP_/CLK}] -max 5000 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast scan_out[7]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_egress.u_read.skid_data[118]$_DFFE_PP_/CLK}] -min 0 [get_ports {out_tdata[*] out_tuser[*] out_tvalid out_tlast scan_out[7]}]
 
 # Resets
 # Bound both resets to one shift period from their pins. In test mode they
