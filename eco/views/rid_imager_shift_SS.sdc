@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 set_propagated_clock [all_clocks]
 
 # Test controls
-# Hold the test mode high, which opens the clock gates' test path and
-# lets the resets bypass their synchronizers.
+# Hold the test mode high, which lets the resets bypass their synchronizers.
+# The scan enable, timed as an input below, is every clock gate's test enable.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port environment, derates and clock crossings

@@ -11,8 +11,8 @@ set_clock_uncertainty -setup 38 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 
 # Test controls
-# Hold the test mode high, which opens the clock gates' test path and
-# lets the resets bypass their synchronizers.
+# Hold the test mode high, which lets the resets bypass their synchronizers.
+# The scan enable, timed as an input below, is every clock gate's test enable.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]
