@@ -15,22 +15,28 @@ Release 1.6
 Release 1.6, level ``rid_imager_1_6``, is release 1.5's function cycle
 for cycle at every port, laid out anew in release 1.0's outline, pin
 positions and macro places with release 1.4's spare plan. It is not yet
-released. Its RTL and testbench patches are in ``eco/power/``, applied
-to release 1.5's patched copy, its settings and views in ``power/`` and
-its build in ``build/power``. Its figures come from run r26.
+released. Its RTL and testbench patches are in ``eco/power/`` and
+``eco/table/``, applied in that order to release 1.5's patched copy,
+its settings and views in ``power/`` and its build in ``build/power``.
+Its figures come from run r28.
 
 * Each of the 30 macro clock pins has its own ICGx8DC gate, opened by
   that port's enable and placed beside the pin, which it drives alone.
   The geometry registers, the egress held pairs and the slot headers
   have ICGx1 gates, each held open through the reset that clears its
   group (specification, Clock gates of release 1.6).
-* The sustained workload takes 136.3 mW [est.] against release 1.5's
+* A window-table header that must wait for busy lanes is taken alone,
+  and ``in_ready`` stays low until the lanes have finished, so every
+  entry beat that the block takes is written, even when a core reset
+  follows (interface guide, Window-table packet).
+* The sustained workload takes 136.5 mW [est.] against release 1.5's
   174.4 mW and the goal of 157.0 mW. Nearly all of the saving is the
   memories' clock pin energy as their Liberty counts it, which a real
   SRAM does not spend in full in a deselected cycle.
-* Setup +22.1 ps at SS and hold +12.9 ps at FF in both modes, skew
-  26.4 ps and insertion 266.7 ps on ``core_clk`` with the macro pins
-  counted, static drop 1.01%, SLVT 7.0%, rule counts 0/0/0.
+* Setup +27.1 ps at SS and hold +12.4 ps at FF in both modes, skew
+  20.9 ps and insertion 261.9 ps on ``core_clk`` with the macro pins
+  counted, static drop 1.01%, SLVT 9.1%, rule counts 0/0/0 under the
+  counter that counts every clock trunk wire below M6.
 * The design review lists the three cases of the plan's review as P1 to
   P3.
 
@@ -38,6 +44,35 @@ its build in ``build/power``. Its figures come from run r26.
 
 The picture shows release 1.6's routed block with the 30 memory clock
 gates marked beside their macros' pin edges.
+
+Faults of the earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.5 take the first entry beat of a window-table packet
+together with its header when the header must wait for the lanes, and
+hold both in the ingress skid buffer through the wait. A core reset
+during the wait clears them, so that entry is never written, although
+the port took it. The window-table reset run of release 1.6's testbench
+fails on the sources of releases 1.0, 1.1 (whose RTL releases 1.2 and
+1.4 take, and release 1.3 at three lanes) and 1.5 (run r28). Avoid a
+core reset while a table packet waits, or send the packet again after
+one.
+
+The released layouts of releases 1.0 to 1.5 also route short clock trunk
+wires below M6, which the rule counter missed until run r28. Each is an
+M4 or M5 wire of 0.03 to 0.27 um beside a buffer pin. The layouts stay
+as released.
+
+=======  ===============================
+release  clock trunk wires below M6
+=======  ===============================
+1.0      10
+1.1      10
+1.2      6
+1.3      17
+1.4      8
+1.5      8
+=======  ===============================
 
 Release 1.5
 -----------

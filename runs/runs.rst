@@ -36,6 +36,7 @@ r24  release 1.5, metal-only     ECO, sign-off       +24.8      0      +13.0    
 r25  release 1.5, release runs   GDS, all releases   +24.8      0      +13.0      0         0               31,811
 r26  release 1.6, clock gates    GDS, sign-off       +22.1      0      +12.9      43 [9]    0               31,811
 r27  release 1.6, release runs   GDS, all releases   +22.1      0      +12.9      43 [9]    0               31,811
+r28  1.6, table and trunk rule   GDS, sign-off       +27.1      0      +12.4      2 [10]    0               31,811
 ===  ==========================  ==================  =========  =====  =========  ========  ==============  ==========
 
 [1] ideal clocks and fan-out wires, before any repair; TNS in ns.
@@ -51,6 +52,10 @@ closed with no violations.
 
 [9] on M6, at the routing stage's first global route, and 34 after the
 repairs; detailed routing closed with no violations.
+
+[10] 2 tracks on 2 gcell edges, each with free tracks left, at the end of
+the routing stage's global route; detailed routing closed with no
+violations.
 
 The placed design (flow through placement, as CI runs it) meets setup
 with +24.5 ps on ``core_clk`` and +340 ps on ``fab_clk`` at the slow
