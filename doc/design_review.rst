@@ -151,8 +151,9 @@ Bench runs are named by their ``+test`` argument.
      - M7 clock trunks use only the middle track of each usable group
        of three, and the rule counter treats reserved tracks as
        occupied.
-     - rule counter on the routed block: clock count 0 (runs r05
-       and r07)
+     - rule counter on the routed block: no trunk off its M7 track
+       or beside a reserved track (runs r05, r07 and r28; run r28's
+       count of 10 trunk wires below M6 in release 1.0 has none on M7)
    * - S1
      - At 833 ps the released settings hold chains 0 to 6 to 590 ps and
        bind both modes to constraint files with a 909 ps period. A
@@ -268,7 +269,8 @@ Bench runs are named by their ``+test`` argument.
        net on releases 1.0 and 1.2 either) and ``make
        spares-check-clock-nets-fault`` (a register clock pin moved onto a
        clock gate's net is refused), and the routed clock-rule count of
-       0 (run r22)
+       0 (run r22), which run r28's count of every trunk wire below M6
+       raises to 8 short wires at buffer pins (pending list)
    * - U2
      - A change puts an ungated spare register S between lane registers
        A and B. When egress has no slot the lane's enable drops and A

@@ -182,18 +182,18 @@ static drop on VDD, release 1.2                1.22% (8.6 mV) [est.]     r16
 static drop on VSS, release 1.2                1.76% (12.3 mV) [est.]    r16
 total power, release 1.4                       174.4 mW [est.]           r22
 static drop on VSS, release 1.4                1.61% [est.]              r22
-total power, release 1.6                       136.3 mW [est.]           r26
-memories, release 1.6                          101.5 mW [est.]           r26
-registers, release 1.6                         16.2 mW                   r26
-other logic, release 1.6                       12.8 mW                   r26
-clock tree, release 1.6                        5.9 mW                    r26
-static drop on VDD, release 1.6                1.01% (7.0 mV) [est.]     r26
-static drop on VSS, release 1.6                0.85% (6.0 mV) [est.]     r26
+total power, release 1.6                       136.5 mW [est.]           r28
+memories, release 1.6                          101.4 mW [est.]           r28
+registers, release 1.6                         16.1 mW                   r28
+other logic, release 1.6                       12.9 mW                   r28
+clock tree, release 1.6                        6.0 mW                    r28
+static drop on VDD, release 1.6                1.01% (7.0 mV) [est.]     r28
+static drop on VSS, release 1.6                0.85% (6.0 mV) [est.]     r28
 =============================================  ========================  ===
 
 Release 1.6 gates the clock of each memory port in the cycles in which
 its enable is low. Its memories' Liberty counts 1.345 pJ on every clock
-edge whatever the enables, so most of its 38.1 mW saving rests on that
+edge whatever the enables, so most of its 37.9 mW saving rests on that
 model. A real SRAM spends less than an access in a deselected cycle,
 so expect a smaller saving in silicon, and keep your budget on the
 release 1.5 figure until the memories' own data says otherwise.
@@ -262,16 +262,16 @@ release  clock        mean arrival, SS   mean arrival, FF   spread, SS          
 1.0      fab_clk      89.1 ps            51.3 ps            87.1 to 91.2 ps     r13
 1.2      core_clk     240.4 ps           141.6 ps           234.9 to 248.0 ps   r16
 1.2      fab_clk      88.0 ps            50.8 ps            86.0 to 90.2 ps     r16
-1.6      core_clk     254.6 ps           148.9 ps           240.3 to 266.7 ps   r26
-1.6      fab_clk      105.1 ps           60.7 ps            92.9 to 108.2 ps    r26
+1.6      core_clk     248.0 ps           145.0 ps           241.1 to 261.9 ps   r28
+1.6      fab_clk      117.4 ps           66.6 ps            112.4 to 120.0 ps   r28
 =======  ===========  =================  =================  ==================  ===
 
 In release 1.6 every memory clock pin is driven by its own clock gate
 beside the macro, so the memory pins are leaves of the block's trees and
 need nothing from you. The spread includes them: on ``core_clk`` the 28
-memory pins arrive at 240.3 to 255.2 ps and the registers at 245.6 to
-266.7 ps, on ``fab_clk`` the slot buffer's two read pins at 92.9 to
-95.3 ps and the registers at 103.9 to 108.2 ps. The port budgets are
+memory pins arrive at 244.8 to 253.8 ps and the registers at 241.1 to
+261.9 ps, on ``fab_clk`` the slot buffer's two read pins at 112.4 to
+113.5 ps and the registers at 116.6 to 120.0 ps. The port budgets are
 those of release 1.0.
 
 Every budget is the time outside the block, counted from the mean clock

@@ -1107,9 +1107,10 @@ spare cells and 173 spare flops, 20 of them on ``fab_clk``. The clock
 net check gives ``CLOCK NETS PASS``. On ``core_clk`` it finds 367 nets,
 311 leaf nets to 9,486 register clock pins and 56 trunk nets to 364 tree
 buffers and inverters and 2 clock gates, and on ``fab_clk`` 15 nets, 13
-leaf nets to 447 pins and 2 trunk nets. Every rule count is 0. Run on
-the final layouts of releases 1.0 and 1.2, the clock net check finds no
-mixed net there either.
+leaf nets to 447 pins and 2 trunk nets. The padding and reserved track
+counts are 0, and the clock trunk count is 8 (run r28). Run on the final
+layouts of releases 1.0 and 1.2, the clock net check finds no mixed net
+there either.
 
 Against the plan
 ~~~~~~~~~~~~~~~~
@@ -1265,7 +1266,7 @@ setup uncertainty, and no exception is written for a gating check. The
 history read request, combinational from the kernel's start pulse, stays
 as it is, because moving it a cycle earlier would break the kernel's
 two-cycle tag pipeline, and it meets the check with over 200 ps to
-spare. The gating slack of every gate is in the run record (r26).
+spare. The gating slack of every gate is in the run record (r28).
 
 Every gate's test pin is on ``scan_en``, so in scan shift every macro
 and register clock runs as in release 1.5, and every gated register is

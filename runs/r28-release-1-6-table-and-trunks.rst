@@ -179,6 +179,44 @@ first. The floorplan stage's 52.1% for the layout of r26 was above the
 52% target, and was noticed only in this run.
 
 The mutants' draw gives the same five survivors (10, 12, 15, 29 and 30)
-with the reasons of the pending row. The power table and the gating
-slack table of r26 were not written again, since release 1.5's whole
-run was not repeated in this session.
+with the reasons of the pending row. The power table of r26 was not
+written again, since release 1.5's whole run was not repeated in this
+session.
+
+Own checks on the layout, each run on its own (``make power-checks``,
+``power-clocks-fault``, ``power-rules-count-fault``,
+``power-check-sdc``, ``power-check-spares-fault``,
+``power-spare-table``, ``power-gating-slack``, ``power-picture-gates``,
+``power-bench``, ``power-bench-cross``, ``power-gate-fault``,
+``power-table-fault``, ``power-table-lanes3``, ``power-table-earlier``):
+every one passes. The clock check gives 20.9 ps of skew and 261.9 ps of
+insertion on ``core_clk`` and 7.6 ps and 120.0 ps on ``fab_clk``, the
+macro pins included, with the worst macro pin slew 41.9 ps. The spare
+check finds 147 groups and 1,931 spares, with at least 4 spare flops and
+42 spare gates within 25 um of every register, and all 36 gates meet
+their gating check at SS, the worst the geometry gate at +184.7 ps
+(``runs/r28-gating-slack.txt``, written by
+``scripts/gating_slack.tcl``). The port slack check agrees within 1.0 ps
+on 2,108 port slacks. The first run of ``power-bench-cross`` lost a
+bench build to the machine's memory while the whole sign-off ran beside
+it, and passed when run again.
+
+Weaknesses
+----------
+
+* The testbench's own copy of the window table, which its window rule
+  check reads, is filled when a table packet is queued, not when the
+  port takes it, so a packet abandoned at a core reset would count as
+  loaded. The table case leaves that check off and follows the taken
+  beats itself.
+* The table case runs at one timing and seed 1 only. Nothing from the
+  long cells before the reset reaches egress, so only the port side of
+  that phase is checked, and the case prints, but does not assert,
+  that the entry beat was still offered at the reset.
+* Ten ``core_clk`` cycles at 909 ps are less than the eight ``fab_clk``
+  cycles that a core reset must last, so the case holds it for 10 ns.
+* With the repair, a packet that waits for the lanes stays open at the
+  port for up to about 65,000 cycles, and a core reset in that time
+  drops it whole, as the documents allow.
+* ``trunk_repair`` reached a count of 0 in its third and last pass on
+  this layout. A later layout that needs a fourth pass stops there.
