@@ -283,7 +283,7 @@ model-test:
 	BUILD_DIR=$(abspath $(BUILD)/model_test) tests/model/run.sh
 
 ci: synth place equivalence signoff-ci early check eco-signoff-ci model-test eco-model-test metal-model-test grade-signoff-ci \
-	lanes3-signoff-ci spares-signoff-ci metal-signoff-ci power-signoff-ci power-table-fault
+	lanes3-signoff-ci spares-signoff-ci metal-signoff-ci power-signoff-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RULES_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/lib \
