@@ -4,9 +4,10 @@ Ipatinga-RID interface guide
 `rid_imager` takes packets on a 64-bit valid/ready stream clocked by
 ``core_clk`` and sends one AXI4-Stream packet per frame on a 128-bit
 stream clocked by ``fab_clk``. This guide gives what you see at the
-ports and in the configuration registers. Release 1.6 behaves as
-release 1.5 in every cycle at every port, so what this guide says of
-release 1.5 holds for it too.
+ports and in the configuration registers. Release 1.6 behaves as release
+1.5 in every cycle at every port, except that it takes a waiting
+window-table header alone (Window-table packet), so what this guide says
+of release 1.5 holds for it too.
 
 Ports
 -----

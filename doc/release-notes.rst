@@ -4,7 +4,7 @@ Release notes
 Releases 1.0, 1.1, 1.2, 1.4, 1.5 and 1.6 share one footprint: outline,
 pin positions and macro places, and release 1.5 shares release 1.4's
 base masks. No release is signed off. Each whole
-sign-off run (r13, r15, r17, r19, r20, r22, r24) gives SIGNOFF OPEN with the
+sign-off run (r13, r15, r17, r19, r20, r22, r24, r26, r28) gives SIGNOFF OPEN with the
 items that ``signoff/pending`` lists open, and the release run of the
 sign-off command gives SIGNOFF FAIL for those items alone, because a
 release admits nothing open.
@@ -12,13 +12,13 @@ release admits nothing open.
 Release 1.6
 -----------
 
-Release 1.6, level ``rid_imager_1_6``, is release 1.5's function cycle
-for cycle at every port, laid out anew in release 1.0's outline, pin
-positions and macro places with release 1.4's spare plan. It is not yet
-released. Its RTL and testbench patches are in ``eco/power/`` and
-``eco/table/``, applied in that order to release 1.5's patched copy,
-its settings and views in ``power/`` and its build in ``build/power``.
-Its figures come from run r28.
+Release 1.6 is commit 08ced8f, level ``rid_imager_1_6``. It is release
+1.5's function cycle for cycle at every port, but for the window-table
+repair below, laid out anew in release 1.0's outline, pin positions and
+macro places with release 1.4's spare plan. Its RTL and testbench
+patches are in ``eco/power/`` and ``eco/table/``, applied in that order
+to release 1.5's patched copy, its settings and views in ``power/`` and
+its build in ``build/power``. Its figures come from run r28.
 
 * Each of the 30 macro clock pins has its own ICGx8DC gate, opened by
   that port's enable and placed beside the pin, which it drives alone.

@@ -4,25 +4,26 @@ Ipatinga-RID specification
 Ipatinga-RID computes range-instantaneous-Doppler distributions for the
 maritime surveillance radar processor. It takes range cells of slow-time
 I/Q samples from the polar resampler, forms the Hermitian lag kernel of
-chosen instants, transforms each kernel with a 64-point FFT and sends one
-64-bin distribution per instant to the fabric over AXI4-Stream. The block
-is `rid_imager`, one flat ASAP7 block with ``LANES`` lanes (two are
-planned, one to three are accepted) and 18 SRAM macros at ``LANES = 2``.
-Release 1.0 runs ``core_clk`` at 1.1 GHz, and release 1.1 rounds its
-output bins. Release 1.2 is a speed grade, release 1.1 with ``core_clk``
-at 1.2 GHz, laid out again as the level ``rid_imager_1200``. Release 1.3
-is a three-lane derivative, release 1.1 at ``LANES = 3`` with 26 macros,
-laid out in an outline of its own as the level ``rid_imager_lanes3``.
-Release 1.4 is release 1.1 at 909 ps, laid out again in release 1.0's
-outline with spare cells in its base layers for later metal-only
-changes, as the level ``rid_imager_1_4``. Release 1.5, the level
-``rid_imager_1_5``, is release 1.4 with one change of function made in
-the metal layers alone: an accepted geometry packet starts the cell
-sequence again (Ingress). Release 1.6, the level ``rid_imager_1_6``,
-has release 1.5's function cycle for cycle at every port, with the
-clocks of its memories and of some holding registers gated in the
-cycles in which they do no work, laid out anew in release 1.0's outline
-with release 1.4's spares (Clock gates of release 1.6).
+chosen instants, transforms each kernel with a 64-point FFT and sends
+one 64-bin distribution per instant to the fabric over AXI4-Stream. The
+block is `rid_imager`, one flat ASAP7 block with ``LANES`` lanes (two
+are planned, one to three are accepted) and 18 SRAM macros at ``LANES =
+2``. Release 1.0 runs ``core_clk`` at 1.1 GHz, and release 1.1 rounds
+its output bins. Release 1.2 is a speed grade, release 1.1 with
+``core_clk`` at 1.2 GHz, laid out again as the level
+``rid_imager_1200``. Release 1.3 is a three-lane derivative, release 1.1
+at ``LANES = 3`` with 26 macros, laid out in an outline of its own as
+the level ``rid_imager_lanes3``. Release 1.4 is release 1.1 at 909 ps,
+laid out again in release 1.0's outline with spare cells in its base
+layers for later metal-only changes, as the level ``rid_imager_1_4``.
+Release 1.5, the level ``rid_imager_1_5``, is release 1.4 with one
+change of function made in the metal layers alone: an accepted geometry
+packet starts the cell sequence again (Ingress). Release 1.6, the level
+``rid_imager_1_6``, has release 1.5's function cycle for cycle at every
+port but for a waiting window-table header, which it takes alone
+(Ingress), with the clocks of its memories and of some holding registers
+gated in the cycles in which they do no work, laid out anew in release
+1.0's outline with release 1.4's spares (Clock gates of release 1.6).
 
 Ports, packet formats and registers are given in the interface guide.
 This guide gives the function, the arithmetic to the bit, the units and

@@ -201,6 +201,22 @@ on 2,108 port slacks. The first run of ``power-bench-cross`` lost a
 bench build to the machine's memory while the whole sign-off ran beside
 it, and passed when run again.
 
+Clean checkout
+--------------
+
+On a clean checkout of commit 08ced8f with an empty ``HOME``,
+``.ci/run`` passed in 20 min 34 s, over the 20 minute aim by the longer
+testbench's build. With the window-table fault run in CI as well, a
+clean checkout of e75398e took 22 min 45 s, so that run stays in make
+signoff alone. On the same checkout of 08ced8f, ``make power-gds``
+(5 min 42 s) rebuilt release 1.6's final DEF to d18aad1d, and
+``signoff run signoff/rid_imager_1_6.toml --release`` (35 min 11 s)
+gives SIGNOFF FAIL on the mutants alone, with its record check finding
+this run's figures::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL rid_imager_1_6 (not signed off): 29 passed; failed: mutants; not applicable: lock, antenna, levels, faults
+
 Weaknesses
 ----------
 
